@@ -1,0 +1,191 @@
+========================
+Capua-IQ design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. The table keeps each failing case, its severity,
+the fix now in the Capua-IQ specification, and the run that covers it. S is the
+select cycle of an operation and L the port latency. Bench runs are named by
+their ``+test`` value.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - C compares A and also reads B. B is picked in C's S, so B's tag is on a
+       bus in S+1 but marked only from S+3. C fails its check, swaps to B, and
+       B is never broadcast again, so C hangs with its credit. A load as B is
+       marked only from S+7 and hangs C the same way.
+     - serious
+     - one readiness rule everywhere (scoreboard, or bus now or in three
+       cycles of history and not killed), applied to the new compared source
+       at a swap, and the other source counts as present when its tag was on a
+       bus in or before the copy's S
+     - pipeline model, ``wakeup_cases``
+   * - DR-2
+     - Y wakes on load L at S_L+4, loses the pick twice and is picked at
+       S_L+6. The cancel arrives late in that cycle, after the select, so the
+       kill clears only the entry while its copy goes ahead, and Y leaves with
+       the missed data.
+     - serious
+     - each copy carries the wake bus and age of its compared source, and of a
+       bus-found other source, and is dropped in its check if that bus killed
+       at age two in S, S+1 or S+2
+     - pipeline model, ``wakeup_cases``
+   * - DR-3
+     - X is written at S_L+6 and finds L at age two in the history, so it is
+       written ready. The cancel of that cycle reaches only entries already
+       written, and X leaves with the missed data.
+     - serious
+     - the kill bits of the current cycle, ``lsu_cancel`` included, apply to
+       readiness at write and at swap
+     - pipeline model, ``wakeup_cases``
+   * - DR-4
+     - Slot 0 writes T5 and slot 1 reads it in one group. The scoreboard clear
+       is not yet visible, slot 1 goes to a ready entry, fails its check and
+       never wakes, having no comparator.
+     - serious
+     - a source written by an older slot in the same cycle is waiting, ready
+       entries take only operations with both sources marked, and a failed
+       check there is an assertion
+     - ``dispatch_cases``
+   * - DR-5
+     - ``rst_n`` is captured at an edge shared with ``aclk``. The AXI ready
+       flops see it one ``aclk`` edge late, a write is accepted while the
+       counters are in reset, answered OKAY and lost.
+     - serious
+     - four-stage ``rst_n`` pipeline, and AXI ready flops cleared from the
+       ``aresetn`` pin, its flop, the first and the last ``rst_n`` stage
+     - ``axi_reset``, ``reset_cases``
+   * - DR-6
+     - Each operation is confirmed once and at most six enter per cycle, so a
+       sustained run cannot show eight confirmed issues per cycle.
+     - serious
+     - the workload run measures the dispatch rate, gap and latency sustained,
+       and the issue rate in a burst released by one writeback tag
+     - ``workload`` (four figures)
+   * - DR-7
+     - The plan padded cells with six or more signal pins. The rule counts LEF
+       pins with the supplies, so SDFHx1, ICGx1, NAND3 and AOI21 would stand
+       unpadded, about 12,000 violations.
+     - serious
+     - pad every master with six or more LEF pins, supplies included, and size
+       the outline for it
+     - layout rule report on the placed and the routed design
+   * - DR-8
+     - Rename cannot know a cycle ahead that a group will wait, so a held
+       group would read the counters of the next group.
+     - minor
+     - the index leads by one group and the read address is held while a
+       group waits
+     - ``dispatch_cases``
+   * - DR-9
+     - At 12 entries there are three ready entries, each busy about four
+       cycles, so a queue takes only 0.75 ready operations per cycle.
+     - minor
+     - a ready operation takes a free wakeup entry when no ready entry is free
+     - ``dispatch_cases``
+   * - DR-10
+     - A 48-bit counter read as two words is off by 2^32 when a carry falls
+       between the reads.
+     - minor
+     - a low-word read latches the upper bits
+     - ``axi_reset``
+   * - DR-11
+     - The plan has every input captured at its pin, but ``lsu_cancel`` must
+       act in its arrival cycle.
+     - minor
+     - the exception is stated, with its own buffer tree from the east edge
+     - timing run at SS, cancel paths
+   * - DR-12
+     - The macros have a typical view only. The kit's flops slow by about 40%
+       from TT to SS, so a 10% derate leaves macro paths about 60 ps
+       optimistic.
+     - minor
+     - macro arcs derated by the kit's flop ratio between the typical library
+       and each corner, and figures resting on them marked as estimates
+     - timing runs at SS and FF with that derate
+   * - DR-13
+     - The 20 scoreboard reads and the bus-history compares were missing, so
+       the estimate is nearer 57,000 cells than 50,000.
+     - minor
+     - estimate updated, ``ENTRIES`` and the outline taken from the first
+       synthesis
+     - cell count of the first synthesis
+
+Not accepted
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - finding
+     - reason
+   * - The 376 ps left by a 765 ps output budget must also hold the insertion
+       delay of the clock tree.
+     - Port budgets are counted from the mean clock arrival at the port
+       registers, so the insertion delay lies outside them. What matters is
+       that the port registers stay near that mean, which the skew check at
+       the port registers holds to 5% of the period. No change. Covered by the
+       sign-off timing run (port budgets and skew at the port registers).
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - There is no flush input. A wrong-path producer still waits on a missed
+       load when rename gives its tag to a new producer. The old producer's
+       late broadcast or scoreboard set then wakes the new producer's
+       consumers with the wrong value.
+     - serious
+     - tag reuse rule in the rename contract: a tag is given again only after
+       its producer has left and its cancel window or writeback has passed,
+       plus 8 cycles, so wrong-path operations drain with their tags
+     - ``tag_reuse``, with the rule kept by the rename agent of every run
+   * - R2-2
+     - An entry swaps at a wrong guess in the cycle in which the bus of its old
+       compared source raises a kill. Applying that kill to the ready bit after
+       the swap clears the readiness of the new compared source, whose
+       broadcast is over, and the entry never wakes.
+     - serious
+     - after a swap the ready bit comes only from the new compared source, and
+       the kill of the old one only drops the copy
+     - pipeline model, ``wakeup_cases``
+   * - R2-3
+     - ``lsu_cancel`` refers to a store, so no load wakeup was sent, and the
+       bus carried a writeback tag instead. Killing whatever sits at age two
+       kills the writeback broadcast, and its consumers lose a wakeup that is
+       never repeated.
+     - serious
+     - a cancel kills only when age two holds the load's own wakeup, and a
+       writeback broadcast is never killed
+     - ``writeback_cases``
+   * - R2-4
+     - Writeback tags arrive in consecutive cycles while four load wakeups are
+       already in flight on the same bus. A smaller buffer, or a picker that
+       keeps starting load wakeups, overflows and loses a tag.
+     - serious
+     - five places per pipe including the capture register, and the load
+       picker skips every cycle that starts with a tag waiting, with
+       ``wb_valid`` allowed high in every cycle
+     - ``writeback_cases``, ``random_b``

@@ -1,0 +1,1082 @@
+========================
+Capua-IQ specification
+========================
+
+Design
+======
+
+Capua-IQ is the integer and memory issue scheduler of one core of a 64-core
+server processor. It takes up to six renamed operations per cycle from rename,
+holds them in eight issue queues, one per issue port, and issues up to eight
+operations per cycle, one per queue. Dependent single-cycle operations issue in
+consecutive cycles.
+
+The scheduler uses tag elimination. A waiting entry compares only the source tag
+that is predicted to arrive last against the eight result-tag buses, and the
+other source is checked against a 256-bit ready scoreboard at register read. A
+last-operand predictor of 2-bit counters makes the guess. A wrong guess cancels
+the operation before it leaves the block, reissues it from the entry that it kept
+and trains the predictor. Load cancels from the load/store unit clear the
+wakeups that a missed load caused.
+
+The block is one flat level in ASAP7, built for 850 MHz at the slow corner. It
+contains about 57,000 cells before the clock tree and repair, and 14 SRAM macros
+(six predictor copies and eight payload memories). Configuration and 16 event
+counters sit behind an AXI4-Lite slave on a clock of half the core frequency.
+
+The ports, their packing and every transfer rule are given in the Capua-IQ
+interface specification. This document describes the behaviour behind them and
+the physical design.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - name
+     - value
+     - meaning
+   * - ``ENTRIES``
+     - 16
+     - entries per queue, legal 12 to 24 in steps of 4, chosen at the first
+       synthesis
+   * - wakeup entries
+     - ``ENTRIES - ENTRIES/4``
+     - entries with one comparator, at indices 0 up to 11 (for 16)
+   * - ready entries
+     - ``ENTRIES/4``
+     - entries without a comparator, at the top indices
+   * - slots
+     - 6
+     - operations per dispatch group
+   * - queues, ports, buses
+     - 8
+     - one of each per issue port
+   * - tag
+     - 8 bits
+     - 256 physical register tags
+   * - payload
+     - 46 bits
+     - opaque operation word, carried from dispatch to issue
+   * - PC index
+     - 12 bits
+     - predictor index per operation
+   * - counter
+     - 2 bits
+     - predictor counter
+
+The port class fixes the result latency L(p) of each port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - port
+     - class
+     - L(p)
+     - output
+   * - 0 to 3
+     - single-cycle ALU and branch
+     - 1
+     - ``iss_*`` index 0 to 3
+   * - 4
+     - single-cycle ALU
+     - 1
+     - ``iss_*`` index 4
+   * - 5
+     - multiply
+     - 3
+     - ``iss_*`` index 5
+   * - 6, 7
+     - load and store, load pipes 0 and 1
+     - 4 (load hit)
+     - ``lsu_*`` index 0 and 1
+
+Pipeline
+========
+
+Every operation passes through the same stages. We name the cycles as follows,
+and a register written at the end of a cycle is visible in the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - work
+   * - P
+     - Rename presents the predictor index of the next group, and each predictor
+       copy registers its read address at the end of the cycle.
+   * - D0
+     - The group is on ``disp_*``. The predictor row is read and the counter of
+       each slot selected. The group and its counters enter the dispatch buffer
+       at the end of the cycle when ``disp_ready`` is high.
+   * - D1
+     - The group is the head of the dispatch buffer. Steering, readiness,
+       choice of the compared source, entry write and payload write, all at the
+       end of the cycle. Scoreboard clear of each written destination.
+   * - S
+     - Wakeup and select in the queue (D1 + 1 at the earliest). Tag compare, OR
+       of eight matches, request, 16-entry age pick and grant.
+   * - S+1
+     - The grant register drives the payload read address and, on single-cycle
+       ports, the destination tag onto the port's bus.
+   * - S+2
+     - Payload data. Register-read check of the other source, kill check,
+       confirmation or cancel at the end of the cycle.
+   * - S+3
+     - ``iss_*`` or ``lsu_*`` outputs from flops, and the credit pulse of the
+       freed entry.
+
+The example below follows a single-cycle producer A on port 0 and a consumer B
+on port 1 that reads A, both in one group, with every other source ready and no
+contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - cycle
+     - A (port 0)
+     - B (port 1, compares A)
+   * - D0
+     - transfers with B at the end of the cycle
+     - transfers with A
+   * - D1
+     - written ready, scoreboard bit of A cleared
+     - written waiting on A, because an older slot writes A in this cycle
+   * - S of A
+     - requests and is granted
+     -
+   * - S+1 of A
+     - payload read, A's tag on bus 0
+     - matches bus 0, requests and is granted (S of B)
+   * - S+2 of A
+     - check passes, entry freed at the end of the cycle
+     - payload read, B's tag on bus 1
+   * - S+3 of A
+     - ``iss_valid[0]``, ``disp_credit[0]``, scoreboard marks A
+     - check passes
+   * - S+4 of A
+     -
+     - ``iss_valid[1]``, ``disp_credit[1]``
+
+From the edge at which a group transfers (end of D0) to the edge at which its
+operation leaves on its port (end of S+3) there are five clock edges, one fewer
+than the six allowed. The gap between a single-cycle producer and its dependent
+is one cycle.
+
+Dispatch
+========
+
+Dispatch buffer
+---------------
+
+The dispatch buffer holds two groups, the head and the second. A group
+transfers at the end of a cycle in which ``disp_ready`` is high and at least one
+``disp_valid`` bit is set. ``disp_ready`` is a flop. It is high after an edge
+when the buffer holds at most one group after that edge, and low at every edge
+at which the clock domain is in reset or its reset is on its way (section
+Resets). A group that arrives while the buffer is empty is the head in the next
+cycle, so six operations per cycle are sustained when every slot can be written.
+
+Steering
+--------
+
+Rename chooses the queue of each operation (``disp_queue``) and holds a credit
+for it. The head group is written into the queues in slot order, one operation
+per queue per cycle. In each cycle a valid slot j that is not yet written is
+written when both of the following hold:
+
+* every older valid slot was written in an earlier cycle, or is written in this
+  cycle to a different queue;
+* queue ``disp_queue[j]`` has a free entry of the kind that slot j needs.
+
+So a group that names one queue twice takes one cycle more for each repeat, and
+a slot that cannot be written holds every younger slot of its group. The head
+leaves the buffer at the end of the cycle in which its last valid slot is
+written, and the second group becomes the head in the next cycle. A blocked slot
+cannot deadlock, because every operation already in a queue waits only on older
+operations, and those are all written.
+
+Readiness at write
+------------------
+
+For each valid source of a slot we compute two bits in D1.
+
+* ``sb``, the scoreboard mark of the tag.
+* ``r``, the readiness rule of section Wakeup, kill and replay, over bus ages 0
+  to 3 with the kill bits of the current cycle applied.
+
+When an older slot of the same group writes the tag as its destination in the
+same cycle, both bits are taken as 0, because the scoreboard clear of that tag
+is not visible until the next cycle. An invalid source counts as ``sb = 1`` and
+``r = 1``.
+
+Kinds
+-----
+
+An operation is of the ready kind when ``sb`` is 1 for both sources. It takes the
+lowest-numbered free ready entry, or the lowest-numbered free wakeup entry when
+no ready entry is free. Every other operation takes the lowest-numbered free
+wakeup entry. A ready-kind operation in a ready entry has no comparator. In a
+wakeup entry it is written ready and settled with src2 as its compared source.
+
+Compared-source choice
+----------------------
+
+For an operation of the waiting kind the compared source is chosen as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - r(src1)
+     - r(src2)
+     - compared source
+   * - 1
+     - 0
+     - src2
+   * - 0
+     - 1
+     - src1
+   * - 0
+     - 0
+     - the predicted one
+   * - 1
+     - 1
+     - the source with ``sb = 0`` when exactly one has it, else the predicted one
+
+The predicted source is src2 when the counter's upper bit is 1, when the
+operation has no valid PC index, or when ``PRED_EN`` is 0. Otherwise it is
+src1. The entry is written with its ready bit equal to ``r`` of the compared
+source, and with the bus and age at which that source was found. When several
+live matches exist, the oldest age wins and then the lowest bus. A source found
+only in the scoreboard, or an invalid source, is settled.
+
+At the end of D1 each written slot with a valid destination clears that tag in
+the scoreboard, and the payload memory of its queue is written at the chosen
+entry with the slot's ``disp_op``.
+
+Predictor
+=========
+
+The predictor holds six copies of 4,096 two-bit counters, one copy per dispatch
+slot, each in one 128x64 macro. The row is ``index[11:5]`` and the counter is
+``index[4:0]``, at bits ``[2c+1:2c]`` of the row.
+
+Read a cycle ahead
+------------------
+
+Rename presents in each cycle the indices of the group it will present next,
+after the current group transfers. Each copy registers its read address at the
+end of the cycle, so its data in the next cycle is the row of the group then
+presented. The address is taken from the pins when the current group transfers
+or no group is presented (``disp_ready`` high or no ``disp_valid`` set). While
+a group waits, the copy reads again the address it was given, which is kept in a
+holding register, so a held group always reads its own counters. The counter of
+each slot is selected from the row by the held ``index[4:0]``, and the operation
+carries the held PC index, its valid bit and the counter into the dispatch
+buffer.
+
+Counters and training
+---------------------
+
+A counter whose upper bit is 1 predicts that src2 arrives last. On a wrong guess
+the entry swaps its sources and the counter moves toward the source now
+compared. A swap to src2 gives ``min(counter + 1, 3)`` and a swap to src1 gives
+``max(counter - 1, 0)``. The entry keeps the new value for any later wrong
+guess. Only operations with a valid PC index train, and training continues
+while ``PRED_EN`` is 0.
+
+The check stages of the eight queues raise training requests in S+2. In each
+cycle the lowest-numbered requesting port is accepted into a 4-entry training
+queue when it has room, counting the place freed by a write in the same cycle.
+Every other request of that cycle is dropped and counted. When the training
+queue is not empty its head is written into all six copies in that cycle with a
+write mask that selects the two bits of the counter, and it leaves the queue at
+the end of the cycle. A request accepted at the end of cycle c is written in
+c + 1 at the earliest. A read of a row in the cycle in which it is written
+returns the old word, so that operation sees the counter before training.
+
+Reset sweep
+-----------
+
+Reset writes every row of every copy with all counters at ``2'b10`` (weakly
+src2). The sweep row is set to 0 at the edge before the first reset edge and
+advances by one at every reset edge, so any 128 consecutive reset edges write
+every row, whatever row the sweep starts from. This sets the minimum length of
+``rst_n``.
+
+Queues
+======
+
+Entries
+-------
+
+Each queue holds ``ENTRIES`` entries. A wakeup entry contains:
+
+* valid, issued and ready bits;
+* the wake bus (3 bits) and wake age (2 bits) of its compared source, where age
+  3 means settled;
+* the compared tag and the other tag, each with a valid bit, and a swap bit that
+  is set when the compared source is src2;
+* the destination tag with its valid bit;
+* the PC index with its valid bit, and the counter;
+* its row of the age matrix.
+
+A ready entry holds only the valid and issued bits, the destination, both
+sources in their original order and its age-matrix row.
+
+Comparator and ready tracking
+-----------------------------
+
+A wakeup entry has one comparator. It matches in a cycle when its compared tag
+is valid and equal to the tag of any valid bus in that cycle. In each cycle,
+also while the entry is issued:
+
+* a match sets ready and records the matching bus (the lowest index when
+  several match), and the source is at age 1 in the next cycle;
+* without a match, a ready entry whose source is at age 2 and whose wake bus
+  raises its kill clears ready, and the age advances by one up to settled.
+
+A match overrides a kill in the same cycle.
+
+Age matrix and picker
+---------------------
+
+An entry requests when it is valid, not issued, and ready or matching in that
+cycle. Queues 6 and 7 do not request in a cycle in which their writeback skip is
+set (section Writeback buffer). When entry j is written, its row of the age
+matrix records every other valid entry as older, and column j is cleared in
+every other row. The picker grants the oldest requesting entry. The grant
+register (one-hot with a valid bit) is written at the end of S, and the granted
+entry sets issued.
+
+In S+1 the grant register addresses the payload memory and a one-hot mux reads
+the entry's fields into a copy that travels with the operation. Queues 0 to 4
+drive their bus with the destination tag in S+1. The copy notes whether a kill
+hit its compared source in S (its ready bit is then 0 in S+1) or hits it in S+1
+or S+2. A payload row is never read and written in one cycle, because a row is
+read only after its entry was granted and written only while its entry is free.
+
+Wakeup, kill and replay
+=======================
+
+Buses
+-----
+
+Each port owns one result-tag bus. A bus carries a valid tag, and a kill bit for
+the tag that it carried two cycles before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - port
+     - tag on the bus
+     - kill raised
+     - kill source
+   * - 0 to 4
+     - S+1, from the grant
+     - S+3
+     - the copy broadcast in S+1 and was not confirmed in S+2
+   * - 5
+     - S+3, after confirmation
+     - never
+     - the tag is sent only once the operation is confirmed
+   * - 6, 7
+     - S+4 (load wakeup), or a writeback tag in a cycle without a load wakeup
+     - S+6
+     - ``lsu_cancel`` when age 2 holds the load's own wakeup
+
+A writeback broadcast is never killed. A cancel that refers to a store, or to a
+load without a destination, finds no load wakeup at age 2 and has no effect.
+
+The scheduler keeps three cycles of history for each bus: the tag and its valid
+bit at ages 1, 2 and 3, whether it was a load's own wakeup, and at age 3 whether
+it was killed.
+
+The readiness rule
+------------------
+
+Readiness is computed in four places by one rule: at dispatch, in every entry,
+in the check stage and at a swap. A tag is present when
+
+* the scoreboard marks it, or
+* a bus at one of the ages allowed carried it with its valid bit and has not
+  killed it.
+
+Age 0 is the current cycle and ages 1 to 3 are the history. A tag at age 2 is
+killed when its bus raises its kill in the current cycle, and a tag at age 3
+when its kill was recorded. Ages 0 and 1 are never killed yet. The kill bits of
+the current cycle include ``lsu_cancel``. Dispatch and swaps allow ages 0 to 3,
+and the check stage allows ages 2 and 3 (the buses of S and S-1).
+
+Copy drop and check stage
+-------------------------
+
+A copy is dropped in S+2 when its compared source was killed at age 2 in S, S+1
+or S+2. In S+2 the check reads the other source, which is present when it is
+invalid or when the rule above finds it. The copy is confirmed when it is not
+dropped and the other source is present. A wrong guess is a missing other
+source, whether or not the copy was also dropped.
+
+* Confirmed: the entry is freed at the end of S+2, the outputs are written, and
+  the credit pulse follows in S+3.
+* Dropped without a wrong guess: the entry clears issued and waits again with
+  its own ready tracking.
+* Wrong guess: the entry clears issued, swaps its compared and other sources,
+  takes its ready bit from the rule applied to the new compared source in that
+  cycle over ages 0 to 3, stores the trained counter and raises a training
+  request. A kill of the old compared source in that cycle only drops the copy.
+
+An entry keeps its age through a replay, so the replay is picked before younger
+work. At most one entry per queue is freed per cycle, so one credit bit per
+queue suffices. A failed check in a ready entry is an error and fires an
+assertion, because only operations with both sources marked are written there.
+
+Cancels ripple down a chain one level per cycle. A single-cycle producer that is
+dropped in its S+2 raises its kill in S+3, which drops its consumer's copy in
+that consumer's S+2, which raises the consumer's own kill one cycle later.
+
+Scoreboard
+==========
+
+The scoreboard holds 256 bits, 1 when the value of the tag is present. Reset
+marks every tag. A tag is marked from the cycle in which a consumer checking it
+would receive the value, and a load only after its cancel window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - event
+     - written at the end of
+     - visible from
+   * - dispatch of a new producer (clear)
+     - D1
+     - D1 + 1
+   * - single-cycle result (ports 0 to 4)
+     - S+2, when confirmed
+     - S+3
+   * - multiply result (port 5)
+     - S+4
+     - S+5
+   * - load hit (ports 6 and 7)
+     - S+6, when ``lsu_cancel`` is low
+     - S+7
+   * - writeback tag at the pin in cycle w
+     - w + 1
+     - w + 2
+
+It has 12 read ports for dispatch, 8 for the check stages, 10 set ports and 6
+clear ports. A clear and a set of one tag in one cycle leave it clear. This
+cannot happen under the tag reuse rule of section Contracts.
+
+Writeback buffer
+================
+
+A writeback tag is captured at the end of its pin cycle w into the writeback
+buffer of its load pipe, which holds five tags including the capture register.
+The scoreboard is set at the end of w + 1. The bus of that pipe carries the
+oldest waiting tag in every cycle without a load wakeup, and the tag leaves the
+buffer at the end of that cycle.
+
+The load queue of that pipe does not pick in any cycle that starts with a tag
+waiting (``wb_skip``). No new load wakeup can then be started, and the four
+already in flight leave the bus free by w + 5 at the latest. The five places
+cover that burst, so the buffer never overflows, even with ``wb_valid`` high in
+every cycle. An overflow fires an assertion. When a writeback tag and a load
+wakeup want one bus in one cycle, the wakeup goes first and the tag waits.
+
+Contracts
+=========
+
+The block relies on the rules below. The bench agents obey them, and the
+interface specification gives the cycle of every signal.
+
+Rename
+------
+
+* Rename sends an operation to queue q only when it holds a credit for q. It
+  starts with ``ENTRIES`` credits per queue after reset and gets one back for
+  each ``disp_credit[q]`` pulse.
+* A group that waits stays unchanged until it transfers. In each cycle the
+  predictor index pins describe the group that will be presented after the
+  current one transfers.
+* Tag reuse. Rename gives tag T to a new producer (its D0) only when all of the
+  following hold: T's previous producer has left the block on ``iss_*`` or
+  ``lsu_*``; for a load, its cancel window has passed or its writeback tag has
+  been presented; every operation that reads T's previous value has left the
+  block; and at least 8 cycles have passed since the last of the previous
+  producer's issue cycle (S+3), the end of its cancel window (S+6, loads) and
+  its writeback pin cycle w.
+
+The block has no flush input. Operations of a wrong path drain through the
+queues like any other and keep their tags until they leave. The 8-cycle gap
+keeps every stale broadcast of T out of the bus history by the time a consumer
+of the new producer is written. The latest such broadcast is a writeback tag
+that waited until w + 5, which is older than age 3 by w + 9, the earliest D1 of
+the new producer. The gap also keeps a scoreboard set of the old producer away
+from the clear by the new one. The condition on readers keeps that clear away
+from an operation that still waits for the old value, which would otherwise fail
+its check, or fire the assertion of a ready entry.
+
+Load/store unit
+---------------
+
+* The issue ports have no backpressure. An operation is presented for exactly
+  one cycle (S+3) and never as a cancelled copy.
+* ``lsu_cancel[i]`` in cycle t refers to the operation presented on load pipe i
+  in cycle t - 3. It arrives late in the cycle (765 ps) and acts in that cycle.
+  For a load with a destination it kills the load's wakeup and the scoreboard
+  set. The load has then missed and must present its tag on ``wb_*``.
+* A missed load presents its writeback tag no earlier than the cycle of its
+  cancel. A tag presented in cycle w promises that its value can be read by any
+  operation whose check stage (S+2) is at w + 2 or later. Writeback port i
+  carries the loads of pipe i.
+
+Configuration and counters
+==========================
+
+The AXI4-Lite slave runs on ``aclk`` and holds the configuration register
+(``PRED_EN``, ``COUNT_EN``, both 1 after reset), a clear register for the
+counters and read access to 16 event counters of 48 bits on ``clk``. A read of
+the low word latches the upper 16 bits, which the high-word read returns, so a
+carry between the two reads cannot corrupt the value. A clear request crosses to
+``clk`` as a toggle with a mask, and a clear wins over an increment at the same
+edge. The register map, the counting cycle of each event and the channel
+behaviour are given in the interface specification, sections Registers and
+Event counters.
+
+Resets
+======
+
+Each reset is synchronous, active low, and clears its own domain only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 128 ``clk`` cycles
+     - dispatch buffer, queues and in-flight stages, scoreboard (every tag
+       marked), bus history, writeback buffers, training queue, event counters,
+       output valids and credits, and sweeps the predictor
+   * - ``aresetn``
+     - 2 ``aclk`` cycles
+     - AXI4-Lite slave state, configuration register, counter-clear toggle and
+       mask, upper-word latch
+
+A reset of ``rst_n`` alone leaves the AXI4-Lite slave running. Its ready signals
+stay low until the ``clk`` logic has left reset, and responses that were already
+pending complete. A reset of ``aresetn`` alone leaves the scheduler running with
+the configuration at its reset value. Transfers in flight on the slave are
+abandoned without a response. Both resets together behave as each one alone in
+its own domain, and the slave accepts a transfer only after both have ended.
+
+Reset pipeline
+--------------
+
+``rst_n`` passes through four flops without reset, ``rst_stage[0]`` to
+``rst_stage[3]``. The ``clk`` logic is cleared at every edge at which
+``rst_stage[3]`` is low, the reset edges. When ``rst_n`` is sampled low at edges
+k to k+N-1, the reset edges are exactly k+4 to k+N+3. ``aresetn`` passes through
+one flop, and the ``aclk`` logic is cleared at every ``aclk`` edge at which that
+flop is low.
+
+The AXI ready flops (``awready``, ``wready``, ``arready``) are forced low at the
+next ``aclk`` edge when any of these is low: ``aresetn`` at the pin,
+the ``aresetn`` flop, ``rst_stage[0]`` and ``rst_stage[3]``. No handshake then
+takes place at an ``aclk`` edge at which logic behind the slave is in reset,
+whatever the ``clk`` phase in which ``rst_n`` falls. ``disp_ready`` is forced
+low by ``rst_stage[0]`` and by the reset edges, so no group transfers at a
+reset edge.
+
+We derive the depth from the worst phase.
+
+#. ``rst_n`` is first sampled low at edge k, and ``rst_stage[0]`` shows it from
+   k + 1.
+#. The ready flops change only at ``aclk`` edges, every other ``clk`` edge. The
+   first ``aclk`` edge that sees ``rst_stage[0]`` low is k + 1 or k + 2. A
+   handshake can still take place at that edge, since the flop was high during
+   the cycle before it. The last handshake is at k + 2 at the latest.
+#. A read accepted at k + 2 samples the counters at that edge, and a group
+   presented on the dispatch port is last taken at k + 1 (``disp_ready`` falls
+   with ``rst_stage[0]``).
+#. The first reset edge is k + 4. Three stages would already put it after the
+   last handshake at k + 2, and the fourth keeps one ``clk`` edge between them.
+   A counter-clear write performed after k + 2 only meets counters that the
+   reset clears anyway.
+
+The ready flops use the earliest registered form of each reset for the same
+reason. If they saw only the delayed resets, they would fall at the first reset
+edge, and a handshake would still be taken there, one ``aclk`` cycle too late.
+For ``aresetn`` only the pin is early enough, because the slave is cleared at
+the ``aclk`` edge right after the pin is first sampled low. ``rst_stage[3]``
+keeps the ready flops low until the last reset edge has passed, which
+``rst_stage[0]`` alone would not cover for its last two edges.
+
+After ``rst_n`` returns high (first sampled high at k + N), ``disp_ready`` rises
+at the first edge after the last reset edge, k + N + 4, and the first group can
+transfer at k + N + 5. The AXI ready flops rise at the first ``aclk`` edge at or
+after k + N + 4, so the first AXI handshake is two ``clk`` edges later. After
+``aresetn`` is first sampled high at ``aclk`` edge j, the ready flops rise at
+j + 1 and the first handshake is at j + 2 (in ``aclk`` edges).
+
+``rst_n`` must be low for 128 ``clk`` cycles for the predictor sweep. Every other
+``clk`` state is cleared at the first reset edge. The slave holds no state deeper
+than one register behind the ``aresetn`` flop, so one low sample already gives
+it a reset edge. We require two ``aclk`` cycles to keep one cycle of margin.
+
+Clocks and modes
+================
+
+* ``clk`` runs at 850 MHz (1.176 ns). ``aclk`` runs at 425 MHz (2.352 ns), is
+  divided upstream and is synchronous to ``clk``, with its rising edges aligned
+  to every other rising edge of ``clk``.
+* Both clocks are timed together as synchronous clocks. Every crossing runs
+  from a flop in one domain to a flop in the other and is timed in one ``clk``
+  period. There is no multicycle path and no false path between them.
+* The crossings are the configuration bits read by ``clk`` logic, the counter
+  values read into the read-data register, the clear toggle and mask, and the
+  reset stages seen by the AXI ready flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - mode
+     - clocks
+     - use
+   * - ``func``
+     - ``clk`` 850 MHz, ``aclk`` 425 MHz
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both 100 MHz
+     - ``scan_en`` = 1, scan chains shift, port budgets 4.0 ns of the 10 ns
+       period
+
+Hold is checked at the fast corner with 8 ps uncertainty in both modes.
+
+Scan and clock gating
+=====================
+
+Every flop is in one of 16 scan chains, balanced to within one flop (about 750
+flops each at the estimate). Where a chain passes between ``aclk`` and ``clk``
+flops, a lockup latch is inserted. The scan ports stand in the RTL
+unconnected, and the chains are stitched after placement in the placed order.
+The macros are not in the chains.
+
+Clocks are gated only through ``iq_clock_gate``, which wraps the kit's ICGx1
+with its test enable driven by ``scan_en``, so every flop shifts in ``shift``
+mode. The gates are:
+
+* one per entry, for the fields that change only at write or swap (tags, swap
+  bit, PC index, counter, destination);
+* the event counters;
+* each group register of the dispatch buffer;
+* the issue registers of each port.
+
+Valid, issued, ready, wake and age-matrix bits are not gated.
+
+Floorplan
+=========
+
+The core is a rectangle of 1.6 to 1, wide, sized at the first synthesis for 46%
+utilisation of cells and macros (section Sizes). The data flows from north to
+south. Groups enter on the north edge, pass the predictor and the dispatch
+logic, are written into eight queue columns in port order, and leave from issue
+registers under their columns on the south edge. The regions below are given for
+the 185 x 115 um estimate, with x from the west edge and y from the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - predictor and dispatch band
+     - 0 to 185
+     - 77 to 115
+     - three mirrored predictor pairs (slots 0 and 1, 2 and 3, 4 and 5), the
+       dispatch buffer and steering in slot order west to east
+   * - configuration
+     - 0 to 18
+     - 24 to 77
+     - AXI4-Lite slave, configuration register, event counters, reset stages of
+       ``aclk``
+   * - queue columns Q0 to Q7
+     - 18 to 185
+     - 24 to 77
+     - one column of about 21 um per queue in port order, the eight tag buses
+       east to west across all columns, the scoreboard strip across the middle
+   * - issue band
+     - 18 to 185
+     - 0 to 24
+     - payload macros at the foot of their columns, issue registers, bus
+       history, writeback buffers in the centre
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - pins
+   * - north
+     - ``disp_*`` in slot order west to east, ``disp_pc_*``, ``disp_ready``,
+       ``disp_credit``, ``clk`` and ``rst_n`` at the centre
+   * - south
+     - ``iss_*`` ports 0 to 5 under their columns, ``wb_*`` at the centre
+   * - east
+     - ``lsu_*`` (ports 6 and 7, next to their columns) and ``lsu_cancel``
+   * - west
+     - ``axi_*``, ``aclk``, ``aresetn``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+Macro placement:
+
+* The six predictor copies stand in mirrored pairs along the north edge, each
+  pair over the dispatch logic of its two slots. The macro pins lie on one long
+  side, so the west copy of a pair is mirrored and both pin sides face a shared
+  channel between them.
+* Each payload macro stands at the foot of its queue column, with its pin side
+  toward the issue registers of its port. Ports 6 and 7 sit next to the east
+  edge.
+* Macros are unrotated or mirrored only, on the placement grid, with a 2 um
+  halo and channels wide enough for their pins.
+
+Layout rules
+============
+
+Three rules are applied by script and reported together on the placed and the
+routed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - implementation
+   * - one site of padding on each side of every cell with six or more pins,
+       counted in its LEF with the supply pins (SDFHx1, ICGx1, NAND3, AOI21 and
+       larger)
+     - placement padding on those masters before global placement and before
+       every detailed placement, with the outline sized for it
+   * - every fourth M6 and M7 track free of block shapes, counted from the
+       first track of each grid
+     - obstructions on those tracks before the power grid and routing, and a
+       LEF abstract that leaves them open
+   * - clock trunk, from the root to the last buffer level, on M6 and M7 only
+     - trunk nets routed on M6 and M7, leaf nets below, checked net by net
+
+Power grid
+==========
+
+Signals use M1 to M7 and power uses M8 and M9. The standard cell rails on M1 and
+M2 are joined to the M8 and M9 mesh by via stacks, and each macro's M4 supply
+stripes are joined to the mesh by stacks. No strap runs on M6 or M7, and no
+stack lands on a reserved track.
+
+The static IR-drop limit is 3% per rail, 18.9 mV at 0.63 V, at the power of the
+workload run. The macros are counted at 1.2 mW per 128x64 predictor macro and
+0.6 mW per 32x46 payload macro, 12 mW for the fourteen. These powers are
+assumed, since the macros have no power model.
+
+Timing budgets
+==============
+
+All budgets hold at SS, 0.63 V, 100 C, with 5% OCV on cells, nets and clock and
+the uncertainties below. Port budgets are counted from the mean clock arrival at
+the port registers, so the insertion delay of the clock tree lies outside them,
+and the port registers are held within 5% of the period of that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - ``clk`` period
+     - 1176 ps
+   * - setup uncertainty
+     - 35 ps
+   * - hold uncertainty
+     - 8 ps, checked at FF
+   * - OCV
+     - 5%
+   * - macro arcs
+     - derated by the kit's flop ratio between the typical library and each
+       corner (about 1.40 at SS and 0.75 at FF from the LVT flop's clock-to-Q),
+       with at least 10%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - ports
+     - budget outside
+     - direction
+   * - ``lsu_*``
+     - 765 ps
+     - in and out
+   * - ``disp_*``
+     - 530 ps
+     - in
+   * - ``iss_*``
+     - 470 ps
+     - out
+   * - ``wb_*``
+     - 590 ps
+     - in
+   * - ``axi_*``
+     - 940 ps
+     - in and out, on ``aclk``
+   * - ``aresetn``
+     - 940 ps
+     - in, on ``aclk``
+   * - every other port (``disp_ready``, ``disp_credit``, ``rst_n``)
+     - 765 ps
+     - in and out
+
+Every path that starts or ends at a macro (predictor read address and data,
+payload write and read) is timed through that derate on a typical-only model, so
+its figures are estimates.
+
+Every input is captured by a flop close to its pin, and every output is driven by
+a flop close to its pin. There is no path from port to port. The exceptions are
+``lsu_cancel``, which acts in its arrival cycle, and ``disp_pc_index``, which
+goes to the predictor read address through the capture select.
+
+Derivations
+-----------
+
+We use the kit's SS LVT flop at a typical load, about 70 ps from clock to Q and
+about 15 ps of setup.
+
+``lsu_cancel``
+   The cancel arrives 765 ps after the clock and must clear the ready bits of
+   all 128 entries, reach the dispatch readiness and the eight check stages, and
+   suppress two scoreboard sets. 1176 - 765 - 35 = 376 ps remain. The setup of
+   the ready flop leaves 361 ps, and the 5% derate leaves about 340 ps of path.
+   The cancel gets its own buffer tree from the east edge, placed before the
+   rest of the repair.
+
+Issue outputs
+   1176 - 470 - 35 = 671 ps lie between the mean clock arrival at the issue
+   register and the pin. After the 5% derate about 640 ps remain for clock to Q
+   and the wire to the pin, a little under 650 ps. The issue registers therefore
+   sit in the south band under their columns.
+
+Dispatch inputs
+   1176 - 530 - 35 = 611 ps remain from the pin to the dispatch buffer, and
+   about 565 ps after setup and derate. The tightest path runs from
+   ``disp_valid`` through the capture select into the read address of the
+   predictor macros. Its figure rests on the macros' typical-only Liberty and
+   is an estimate.
+
+Catch-all outputs
+   ``disp_ready`` and ``disp_credit`` have 1176 - 765 - 35 = 376 ps, so they are
+   flops next to their north pins.
+
+Wakeup and select loop
+   The loop runs from the grant flop through the 16-to-1 tag mux, across the
+   bus of eight columns, through the compare, the OR of eight matches, the
+   request and the 16-entry age pick, back into the grant flop, in one cycle.
+   1176 - 35 - 15 = 1126 ps, less the 5% derate, leave about 1070 ps. The
+   allocation below is our target for the first placement and rests on no
+   measured path yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - allocation (ps)
+   * - grant flop, clock to Q
+     - 70
+   * - one-hot 16-to-1 tag mux (AND-OR)
+     - 110
+   * - bus across the eight columns, buffered
+     - 300
+   * - 8-bit compare and OR of eight buses
+     - 150
+   * - ready and request
+     - 40
+   * - 16-entry age pick
+     - 180
+   * - grant enable into the grant flop
+     - 40
+   * - reserve for skew and repair
+     - 180
+
+If placed timing misses, the first remedies lie in the RTL: a one-hot grant
+driving an AND-OR tag mux, the match OR ahead of the age pick, and a flatter
+pick tree.
+
+Vt rule
+-------
+
+LVT cells may be used without limit. SLVT cells make up at most 28% of the
+cells, for the chip's leakage budget.
+
+Sizes
+=====
+
+Cells
+-----
+
+The estimate per unit is below. It includes the 20 scoreboard read ports and
+the bus-history compares of dispatch and the check stages, which bring the sum
+to about 57,000 cells before the clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - unit
+     - cells
+     - main contents
+   * - ``iq_dispatch``
+     - 9,000
+     - two-group buffer, 12 scoreboard reads, 384 bus compares, kind and
+       compared-source choice
+   * - ``iq_predictor``
+     - 1,500
+     - holding registers, 32-to-1 counter select, training queue, sweep
+   * - ``iq_queue`` (8)
+     - 33,000
+     - 96 wakeup entries of about 250 cells, 32 ready entries of about 70,
+       and per queue about 900 cells of age pick, grant, read mux and stage
+       registers
+   * - ``iq_scoreboard``
+     - 1,000
+     - 256 flops, set and clear decode
+   * - ``iq_issue``
+     - 9,500
+     - 8 scoreboard reads, bus history, kill, issue registers, writeback
+       buffers
+   * - ``iq_csr``
+     - 3,000
+     - 768 counter flops and their adders, AXI4-Lite slave
+   * - total
+     - 57,000
+     -
+
+The queues scale with ``ENTRIES``, so the estimate is about 49,000 cells at 12
+entries and about 74,000 at 24. We plan 16 entries, and the first synthesis
+fixes the final value within 12 to 24. The issue rate does not depend on it.
+
+Outline
+-------
+
+The outline follows from the estimate.
+
+* Cells: about 12,000 flops, scan flops of 0.36 um² after scan insertion, and
+  about 45,000 other cells averaging about 0.065 um², give about 0.128 um² per
+  cell and 7,300 um² in all.
+* Macros: six predictor macros of 8.36 x 33.6 um and eight payload macros of
+  6.08 x 16.8 um give 2,500 um².
+* At 46% utilisation the core needs (7,300 + 2,500) / 0.46 = 21,300 um². At
+  1.6 to 1 this is about 185 x 115 um.
+
+Padding of one site on each side of about 30,000 padded cells and the 2 um
+macro halos take a further 900 um² and 2,000 um², so the rows outside the halos
+are filled to about 49%. These are estimates from the unit table. The outline
+is fixed at RTL freeze from the first synthesis and does not change after.
+
+Pins
+----
+
+Pins on the north and south edges use M5 and pins on the east and west edges use
+M4, both at a 48 nm pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - edge
+     - pins
+     - length (um)
+     - tracks
+     - use at two tracks per pin
+   * - north
+     - 551
+     - 185
+     - 3,850
+     - 29%
+   * - south
+     - 462
+     - 185
+     - 3,850
+     - 24%
+   * - east
+     - 150
+     - 115
+     - 2,390
+     - 13%
+   * - west
+     - 141
+     - 115
+     - 2,390
+     - 12%
+
+The north edge is the densest. Its 462 dispatch data pins and 72 index pins
+spread over the whole width, in the slot order of the dispatch logic below
+them, so no edge limits the outline.
+
+Verification
+============
+
+The testbench is written from this specification and the interface
+specification, and a reference model predicts every output cycle by cycle. The
+replay rules are model-checked in Murphi before the queue RTL is written, in a
+protocol model of the messages between rename, the scheduler and the load/store
+unit, and in a pipeline model of two small queues cycle by cycle.
+
+The workload run measures four figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - figure
+     - meaning
+     - limit
+   * - ``dispatch_per_cycle``
+     - operations dispatched per cycle over at least 1,000 cycles of six
+       operations to distinct queues with credit and ready sources
+     - at least 6
+   * - ``issue_per_cycle``
+     - confirmed issues per cycle over at least 12 cycles, when all eight
+       queues hold work that one writeback tag releases
+     - at least 8
+   * - ``dependent_issue_gap_cycles``
+     - largest gap in cycles between the issues of a single-cycle producer and
+       its dependent in a chain without contention
+     - at most 1
+   * - ``dispatch_to_issue_cycles``
+     - largest count of clock edges from a dispatch transfer to the issue
+       transfer of that operation, with ready sources and no contention
+     - at most 6
+
+Each operation is confirmed once and at most six enter per cycle, so confirmed
+issues cannot exceed six per cycle over a long run. The issue rate is therefore
+a burst figure. The expected values from the pipeline are 6, 8, 1 and 5.
+
+Open points
+===========
+
+* ``ENTRIES`` and the outline are settled by the first synthesis.
+* The cell power of the workload run, and so the IR-drop margin, is not known
+  before the first placement.
+* The results of the protocol and pipeline models, and what each leaves out,
+  are to be added here once they have run.

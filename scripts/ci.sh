@@ -1,0 +1,40 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+export NUM_CORES=${NUM_CORES:-8}
+CONFIG=signoff/capua_iq.toml
+RESULTS=$BUILD/flow/results/asap7/capua_iq/base
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    echo "=== $name: passed"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAILED"
+    failed=$((failed + 1))
+  fi
+}
+
+# FUNCTION
+step function signoff run $CONFIG -j "$NUM_CORES" --only lock,design,bench,mutants --out "$BUILD/signoff/ci_function"
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow make place BUILD="$BUILD"
+if [ -f "$RESULTS/3_place.odb" ]; then
+  step early signoff run $CONFIG -j "$NUM_CORES" --early "$RESULTS/3_place.odb" --out "$BUILD/signoff/ci_early"
+  step floorplan openroad -exit -no_init -threads "$NUM_CORES" scripts/check_floorplan.tcl
+else
+  echo "=== early: FAILED (no placed database)"
+  echo "=== floorplan: FAILED (no placed database)"
+  failed=$((failed + 2))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
