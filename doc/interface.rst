@@ -818,9 +818,9 @@ Requests on one resource
    * - training requests from several ports in one cycle
      - the lowest-numbered port is accepted, the others are dropped and
        counted
-   * - a full training queue
-     - the request is dropped and counted, unless the head is written in that
-       cycle
+   * - a training request while the training register holds one
+     - cannot happen, because the held request is written in the next cycle
+       and at most one request is taken per cycle
    * - a writeback tag and a load wakeup wanting one bus
      - the wakeup goes first, the tag waits, and the load picker of that pipe
        skips every cycle that starts with a tag waiting

@@ -292,13 +292,12 @@ guess. Only operations with a valid PC index train, and training continues
 while ``PRED_EN`` is 0.
 
 The check stages of the eight queues raise training requests in S+2. In each
-cycle the lowest-numbered requesting port is accepted into a 4-entry training
-queue when it has room, counting the place freed by a write in the same cycle.
-Every other request of that cycle is dropped and counted. When the training
-queue is not empty its head is written into all six copies in that cycle with a
-write mask that selects the two bits of the counter, and it leaves the queue at
-the end of the cycle. A request accepted at the end of cycle c is written in
-c + 1 at the earliest. A read of a row in the cycle in which it is written
+cycle the lowest-numbered requesting port is accepted into the training
+register, and every other request of that cycle is dropped and counted. A
+request accepted at the end of cycle c is written into all six copies in
+c + 1, with a write mask that selects the two bits of the counter. One request
+enters and one leaves per cycle, so a single place is enough and the register is
+never full when a request arrives. A read of a row in the cycle in which it is written
 returns the old word, so that operation sees the counter before training.
 
 Reset sweep
@@ -567,7 +566,7 @@ Each reset is synchronous, active low, and clears its own domain only.
    * - ``rst_n``
      - 128 ``clk`` cycles
      - dispatch buffer, queues and in-flight stages, scoreboard (every tag
-       marked), bus history, writeback buffers, training queue, event counters,
+       marked), bus history, writeback buffers, training register, event counters,
        output valids and credits, and sweeps the predictor
    * - ``aresetn``
      - 2 ``aclk`` cycles
@@ -951,7 +950,7 @@ to about 57,000 cells before the clock tree and repair.
        compared-source choice
    * - ``iq_predictor``
      - 1,500
-     - holding registers, 32-to-1 counter select, training queue, sweep
+     - holding registers, 32-to-1 counter select, training register, sweep
    * - ``iq_queue`` (8)
      - 33,000
      - 96 wakeup entries of about 250 cells, 32 ready entries of about 70,
