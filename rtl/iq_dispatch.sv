@@ -1,0 +1,462 @@
+// Dispatch buffer, steering into the queues and readiness at entry write.
+module iq_dispatch
+  import iq_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        clk_reset,
+  input  logic                        clk_reset_early,
+  input  logic                        scan_en,
+
+  input  logic [SLOTS-1:0]            disp_valid,
+  input  logic [SLOTS*3-1:0]          disp_queue,
+  input  logic [SLOTS-1:0]            disp_dst_valid,
+  input  logic [SLOTS*TAG_W-1:0]      disp_dst_tag,
+  input  logic [SLOTS-1:0]            disp_src1_valid,
+  input  logic [SLOTS*TAG_W-1:0]      disp_src1_tag,
+  input  logic [SLOTS-1:0]            disp_src2_valid,
+  input  logic [SLOTS*TAG_W-1:0]      disp_src2_tag,
+  input  logic [SLOTS*OP_W-1:0]       disp_op,
+  output logic                        disp_ready,
+  output logic                        capture,
+
+  input  logic [SLOTS-1:0]            pred_valid,
+  input  logic [SLOTS*PC_W-1:0]       pred_index,
+  input  logic [SLOTS*COUNTER_W-1:0]  pred_counter,
+  input  logic                        pred_enable,
+
+  output logic [SLOTS*2*TAG_W-1:0]    sb_read_tag,
+  input  logic [SLOTS*2-1:0]          sb_read_ready,
+  output logic [SLOTS-1:0]            clear_valid,
+  output logic [SLOTS*TAG_W-1:0]      clear_tag,
+
+  input  logic [BUSES-1:0]            bus_valid,
+  input  logic [BUSES*TAG_W-1:0]      bus_tag,
+  input  logic [BUSES-1:0]            bus_kill,
+  input  logic [BUSES*HISTORY-1:0]    hist_valid,
+  input  logic [BUSES*HISTORY*TAG_W-1:0] hist_tag,
+  input  logic [BUSES-1:0]            hist_killed,
+
+  input  logic [QUEUES-1:0]           free_ready_entry,
+  input  logic [QUEUES-1:0]           free_wake_entry,
+  input  logic [QUEUES*5-1:0]         free_ready_index,
+  input  logic [QUEUES*5-1:0]         free_wake_index,
+
+  output logic [QUEUES-1:0]           write_valid,
+  output logic [QUEUES-1:0]           write_ready_kind,
+  output logic [QUEUES-1:0]           write_dst_valid,
+  output logic [QUEUES*TAG_W-1:0]     write_dst_tag,
+  output logic [QUEUES-1:0]           write_src1_valid,
+  output logic [QUEUES*TAG_W-1:0]     write_src1_tag,
+  output logic [QUEUES-1:0]           write_src2_valid,
+  output logic [QUEUES*TAG_W-1:0]     write_src2_tag,
+  output logic [QUEUES-1:0]           write_compare_src2,
+  output logic [QUEUES-1:0]           write_ready,
+  output logic [QUEUES*3-1:0]         write_wake_bus,
+  output logic [QUEUES*2-1:0]         write_wake_age,
+  output logic [QUEUES-1:0]           write_pc_valid,
+  output logic [QUEUES*PC_W-1:0]      write_pc_index,
+  output logic [QUEUES*COUNTER_W-1:0] write_counter,
+
+  output logic [QUEUES-1:0]           payload_write_enable,
+  output logic [QUEUES*5-1:0]         payload_write_addr,
+  output logic [QUEUES*OP_W-1:0]      payload_write_data,
+
+  output logic                        group_event,
+  output logic [2:0]                  write_count,
+  output logic                        hold_event,
+  output logic [2:0]                  ready_write_count,
+  output logic                        kind_stall_event,
+  output logic                        order_stall_event
+);
+
+  typedef struct packed {
+    logic [2:0]           target;   // queue of the operation
+    logic                 dst_valid;
+    logic [TAG_W-1:0]     dst_tag;
+    logic                 src1_valid;
+    logic [TAG_W-1:0]     src1_tag;
+    logic                 src2_valid;
+    logic [TAG_W-1:0]     src2_tag;
+    logic                 pc_valid;
+    logic [PC_W-1:0]      pc_index;
+    logic [COUNTER_W-1:0] counter;
+    logic [OP_W-1:0]      op;
+  } slot_t;
+
+  localparam int GROUPS = 2;
+
+  // INCOMING GROUP
+  slot_t [SLOTS-1:0] incoming;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      incoming[s].target = disp_queue[s*3 +: 3];
+      incoming[s].dst_valid = disp_dst_valid[s];
+      incoming[s].dst_tag = disp_dst_tag[s*TAG_W +: TAG_W];
+      incoming[s].src1_valid = disp_src1_valid[s];
+      incoming[s].src1_tag = disp_src1_tag[s*TAG_W +: TAG_W];
+      incoming[s].src2_valid = disp_src2_valid[s];
+      incoming[s].src2_tag = disp_src2_tag[s*TAG_W +: TAG_W];
+      incoming[s].pc_valid = pred_valid[s];
+      incoming[s].pc_index = pred_index[s*PC_W +: PC_W];
+      incoming[s].counter = pred_counter[s*COUNTER_W +: COUNTER_W];
+      incoming[s].op = disp_op[s*OP_W +: OP_W];
+    end
+  end
+
+  logic transfer;
+
+  assign transfer = disp_ready & |disp_valid;
+  assign capture = disp_ready | ~|disp_valid;
+
+  // DISPATCH BUFFER
+  // Two group registers used in turn. An arriving group is loaded straight
+  // from the pins into the free register (the head register only when the
+  // buffer is empty), so the late steering result moves only the head
+  // pointer and the slot valid bits.
+  logic                  head_ptr;
+  logic                  tail_ptr;
+  logic [SLOTS-1:0]      group_valid [GROUPS];
+  slot_t [SLOTS-1:0]     group_data [GROUPS];
+  logic                  head_busy;
+  logic                  second_busy;
+  logic                  head_done;
+  logic [SLOTS-1:0]      written;
+
+  assign head_busy = |group_valid[head_ptr];
+  assign second_busy = |group_valid[!head_ptr];
+  assign tail_ptr = head_ptr ^ head_busy;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    logic          load;
+    logic          group_clk;
+    slot_t [SLOTS-1:0] data;
+
+    assign load = transfer & (tail_ptr == 1'(g));
+
+    iq_clock_gate group_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk)
+      data <= incoming;
+
+    assign group_data[g] = data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      head_ptr <= 1'b0;
+      disp_ready <= 1'b0;
+      for (int g = 0; g < GROUPS; g++)
+        group_valid[g] <= '0;
+    end else begin
+      head_ptr <= head_ptr ^ head_done;
+      // Falls as soon as rst_n is seen, so no group transfers at a reset edge
+      disp_ready <= !clk_reset_early & !(head_busy & !head_done & (second_busy | transfer));
+      for (int g = 0; g < GROUPS; g++) begin
+        if (disp_ready && tail_ptr == 1'(g))
+          group_valid[g] <= disp_valid;
+        else if (head_ptr == 1'(g))
+          group_valid[g] <= group_valid[g] & ~written;
+      end
+    end
+  end
+
+  // HEAD GROUP
+  slot_t [SLOTS-1:0] head;
+  logic [SLOTS-1:0]  pending;
+
+  assign head = group_data[head_ptr];
+  assign pending = group_valid[head_ptr];
+
+  // SCOREBOARD READ
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      sb_read_tag[(2*s)*TAG_W +: TAG_W] = head[s].src1_tag;
+      sb_read_tag[(2*s+1)*TAG_W +: TAG_W] = head[s].src2_tag;
+    end
+  end
+
+  // SAME-GROUP PRODUCERS
+  // Only pending older slots are looked at. A slot can be written only when
+  // every pending older slot is written in the same cycle, so this equals the
+  // rule on older slots written this cycle wherever the result is used.
+  logic [SLOTS-1:0] produced1;
+  logic [SLOTS-1:0] produced2;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      produced1[j] = 1'b0;
+      produced2[j] = 1'b0;
+      for (int i = 0; i < j; i++) begin
+        if (pending[i] && head[i].dst_valid && head[i].dst_tag == head[j].src1_tag)
+          produced1[j] = 1'b1;
+        if (pending[i] && head[i].dst_valid && head[i].dst_tag == head[j].src2_tag)
+          produced2[j] = 1'b1;
+      end
+    end
+  end
+
+  // READINESS AT WRITE
+  // Everything but the age-2 kill is settled per slot. Age 2 is kept as one
+  // match bit per bus, and the current kill is applied after the queue
+  // select, because bus_kill of the load pipes follows lsu_cancel at 765 ps.
+  typedef struct packed {
+    logic                 early_present;  // marked, or a live match at age 3, 1 or 0
+    logic [BUSES-1:0]     age2_hit;       // age-2 matches before the current kill
+    logic                 age3_found;     // an age-3 match outranks age 2
+    logic [2:0]           early_bus;      // oldest match other than age 2
+    logic [1:0]           early_age;
+  } source_t;
+
+  logic [SLOTS-1:0] marked1;
+  logic [SLOTS-1:0] marked2;
+  logic [SLOTS-1:0] ready_kind;
+  logic [SLOTS-1:0] predict_src2;
+  logic [SLOTS-1:0] tie_src2;       // choice when both sources are present
+  source_t          source1 [SLOTS];
+  source_t          source2 [SLOTS];
+
+  function automatic source_t prepare_source(input logic valid, input logic marked, input logic [TAG_W-1:0] tag);
+    bus_match_t old_match;
+    bus_match_t new_match;
+    // The current kill acts only at age 2, so it is left out here.
+    old_match = bus_lookup(tag, 4'b1000, bus_valid, bus_tag, '0, hist_valid, hist_tag, hist_killed);
+    new_match = bus_lookup(tag, 4'b0011, bus_valid, bus_tag, '0, hist_valid, hist_tag, hist_killed);
+    for (int b = 0; b < BUSES; b++)
+      prepare_source.age2_hit[b] = valid & hist_valid[b*HISTORY + 1] & hist_tag[(b*HISTORY + 1)*TAG_W +: TAG_W] == tag;
+    prepare_source.age3_found = valid & old_match.found;
+    prepare_source.early_present = marked | (valid & (old_match.found | new_match.found));
+    prepare_source.early_bus = 3'd0;
+    prepare_source.early_age = AGE_SETTLED;
+    if (valid && new_match.found) begin
+      prepare_source.early_bus = new_match.bus;
+      prepare_source.early_age = new_match.age;
+    end
+    if (valid && old_match.found) begin
+      prepare_source.early_bus = old_match.bus;
+      prepare_source.early_age = old_match.age;
+    end
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      marked1[s] = !head[s].src1_valid | (sb_read_ready[2*s] & !produced1[s]);
+      marked2[s] = !head[s].src2_valid | (sb_read_ready[2*s+1] & !produced2[s]);
+      ready_kind[s] = marked1[s] & marked2[s];
+
+      source1[s] = prepare_source(head[s].src1_valid & !produced1[s], marked1[s], head[s].src1_tag);
+      source2[s] = prepare_source(head[s].src2_valid & !produced2[s], marked2[s], head[s].src2_tag);
+
+      predict_src2[s] = !pred_enable | !head[s].pc_valid | head[s].counter[1];
+      if (marked1[s] != marked2[s])
+        tie_src2[s] = marked1[s];
+      else
+        tie_src2[s] = predict_src2[s];
+    end
+  end
+
+  // STEERING
+  logic [SLOTS-1:0] queue_older;
+  logic [SLOTS-1:0] has_entry;
+  logic [SLOTS-1:0] slot_ok;
+  logic             clear_so_far;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      queue_older[j] = 1'b0;
+      for (int i = 0; i < j; i++)
+        if (pending[i] && head[i].target == head[j].target)
+          queue_older[j] = 1'b1;
+      has_entry[j] = free_wake_entry[head[j].target] | (ready_kind[j] & free_ready_entry[head[j].target]);
+      slot_ok[j] = !queue_older[j] & has_entry[j];
+    end
+  end
+
+  always_comb begin
+    clear_so_far = 1'b1;
+    kind_stall_event = 1'b0;
+    order_stall_event = 1'b0;
+    for (int j = 0; j < SLOTS; j++) begin
+      written[j] = pending[j] & clear_so_far & slot_ok[j];
+      if (pending[j] && clear_so_far && !slot_ok[j]) begin
+        order_stall_event = queue_older[j];
+        kind_stall_event = !queue_older[j];
+      end
+      clear_so_far = clear_so_far & (!pending[j] | slot_ok[j]);
+    end
+    head_done = head_busy & clear_so_far;
+  end
+
+  // SCOREBOARD CLEARS
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      clear_valid[s] = written[s] & head[s].dst_valid;
+      clear_tag[s*TAG_W +: TAG_W] = head[s].dst_tag;
+    end
+  end
+
+  // QUEUE WRITE PORTS
+  // The oldest pending slot of a queue is the only one that can be written
+  // there, so the field select needs no steering result.
+  logic [SLOTS-1:0] oldest_slot [QUEUES];
+  source_t          queue_source1 [QUEUES];
+  source_t          queue_source2 [QUEUES];
+  logic [QUEUES-1:0] queue_predict_src2;
+  logic [QUEUES-1:0] queue_tie_src2;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic taken;
+      taken = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        oldest_slot[q][s] = pending[s] & head[s].target == 3'(q) & !taken;
+        taken = taken | (pending[s] & head[s].target == 3'(q));
+      end
+    end
+  end
+
+  always_comb begin
+    write_valid = '0;
+    write_ready_kind = '0;
+    write_dst_valid = '0;
+    write_dst_tag = '0;
+    write_src1_valid = '0;
+    write_src1_tag = '0;
+    write_src2_valid = '0;
+    write_src2_tag = '0;
+    queue_source1 = '{default: '0};
+    queue_source2 = '{default: '0};
+    queue_predict_src2 = '0;
+    queue_tie_src2 = '0;
+    write_pc_valid = '0;
+    write_pc_index = '0;
+    write_counter = '0;
+    payload_write_data = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (oldest_slot[q][s]) begin
+          write_valid[q] = written[s];
+          write_ready_kind[q] = ready_kind[s];
+          write_dst_valid[q] = head[s].dst_valid;
+          write_dst_tag[q*TAG_W +: TAG_W] = head[s].dst_tag;
+          write_src1_valid[q] = head[s].src1_valid;
+          write_src1_tag[q*TAG_W +: TAG_W] = head[s].src1_tag;
+          write_src2_valid[q] = head[s].src2_valid;
+          write_src2_tag[q*TAG_W +: TAG_W] = head[s].src2_tag;
+          queue_source1[q] = source1[s];
+          queue_source2[q] = source2[s];
+          queue_predict_src2[q] = predict_src2[s];
+          queue_tie_src2[q] = tie_src2[s];
+          write_pc_valid[q] = head[s].pc_valid;
+          write_pc_index[q*PC_W +: PC_W] = head[s].pc_index;
+          write_counter[q*COUNTER_W +: COUNTER_W] = head[s].counter;
+          payload_write_data[q*OP_W +: OP_W] = head[s].op;
+        end
+      end
+    end
+  end
+
+  // COMPARED SOURCE AND READY BIT
+  // Only the age-2 match sees the current kill. The outcome is worked out
+  // ahead for each of the four cases of the two sources' age-2 matches being
+  // live, and the kill then only selects one of them.
+  function automatic logic [2:0] lowest(input logic [BUSES-1:0] hits);
+    lowest = 3'd0;
+    for (int b = BUSES-1; b >= 0; b--)
+      if (hits[b])
+        lowest = 3'(b);
+  endfunction
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [BUSES-1:0] live1;
+      logic [BUSES-1:0] live2;
+      logic [1:0]       alive;
+      logic [3:0]       compare_case;
+      logic [3:0]       ready_case;
+      logic [3:0]       age2_case;        // the compared source wakes from its age-2 match
+      logic [2:0]       early_bus_case [4];
+      logic [1:0]       early_age_case [4];
+      logic             present1;
+      logic             present2;
+      logic [2:0]       age2_bus;
+
+      for (int c = 0; c < 4; c++) begin
+        present1 = queue_source1[q].early_present | c[1];
+        present2 = queue_source2[q].early_present | c[0];
+        if (write_ready_kind[q])
+          compare_case[c] = 1'b1;
+        else if (present2)
+          compare_case[c] = present1 & queue_tie_src2[q];
+        else
+          compare_case[c] = present1 | queue_predict_src2[q];
+        ready_case[c] = write_ready_kind[q] | (present1 & present2);
+
+        if (write_ready_kind[q]) begin
+          age2_case[c] = 1'b0;
+          early_bus_case[c] = 3'd0;
+          early_age_case[c] = AGE_SETTLED;
+        end else if (compare_case[c]) begin
+          age2_case[c] = c[0] & !queue_source2[q].age3_found;
+          early_bus_case[c] = queue_source2[q].early_bus;
+          early_age_case[c] = queue_source2[q].early_age;
+        end else begin
+          age2_case[c] = c[1] & !queue_source1[q].age3_found;
+          early_bus_case[c] = queue_source1[q].early_bus;
+          early_age_case[c] = queue_source1[q].early_age;
+        end
+      end
+
+      live1 = queue_source1[q].age2_hit & ~bus_kill;
+      live2 = queue_source2[q].age2_hit & ~bus_kill;
+      alive = {|live1, |live2};
+
+      write_compare_src2[q] = compare_case[alive];
+      write_ready[q] = ready_case[alive];
+      if (compare_case[alive])
+        age2_bus = lowest(live2);
+      else
+        age2_bus = lowest(live1);
+      if (age2_case[alive]) begin
+        write_wake_bus[q*3 +: 3] = age2_bus;
+        write_wake_age[q*2 +: 2] = 2'd2;
+      end else begin
+        write_wake_bus[q*3 +: 3] = early_bus_case[alive];
+        write_wake_age[q*2 +: 2] = early_age_case[alive];
+      end
+    end
+  end
+
+  // PAYLOAD WRITE
+  logic [QUEUES-1:0] into_ready_entry;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      into_ready_entry[q] = write_ready_kind[q] & free_ready_entry[q];
+      payload_write_enable[q] = write_valid[q];
+      if (into_ready_entry[q])
+        payload_write_addr[q*5 +: 5] = free_ready_index[q*5 +: 5];
+      else
+        payload_write_addr[q*5 +: 5] = free_wake_index[q*5 +: 5];
+    end
+  end
+
+  // EVENTS
+  always_comb begin
+    write_count = '0;
+    ready_write_count = '0;
+    for (int s = 0; s < SLOTS; s++)
+      write_count = write_count + 3'(written[s]);
+    for (int q = 0; q < QUEUES; q++)
+      ready_write_count = ready_write_count + 3'(write_valid[q] & into_ready_entry[q]);
+  end
+
+  assign group_event = transfer;
+  assign hold_event = |disp_valid & !disp_ready;
+
+endmodule
