@@ -1,0 +1,82 @@
+# DESIGN
+export DESIGN_NAME = capua_iq
+export DESIGN_NICKNAME = capua_iq
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+# RTL, package first
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/iq_pkg.sv $(filter-out %/iq_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+
+export SDC_FILE = $(PROJECT_DIR)/sdc/capua_iq_func.sdc
+export FUNC_SDC = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+# LVT first: flops, clock buffers, ties and fill come from the first flavour named.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+export MACRO_NAMES = fakeregfile_128x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The register files have a typical view only, so both corners read it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns this list after the design settings, so it is overridden here.
+# DFFHQx4 is barred because it has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export TARGET_UTILIZATION = 46
+export CORE_ASPECT = 1.6
+export CORE_MARGIN = 2.16
+# Frozen outline at RTL freeze, core width and height in um; empty while it follows synthesis
+export CORE_SIZE ?=
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_HALO = 2.0
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export PRE_PDN_TCL = $(FLOW_DIR)/tracks.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Buffers from synthesis are removed rather than repaired before placement: the unplaced netlist
+# has unbuffered nets of several hundred loads, on which setup repair makes no progress.
+export REMOVE_ABC_BUFFERS = 1
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The global placer ignores padding set per master, so it pads every cell by one site instead.
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_timing.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# CLOCK TREE
+# Port budgets follow the tree, so the SDC is read again once the tree is built.
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
