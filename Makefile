@@ -7,7 +7,7 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 
 export NUM_CORES
 
-.PHONY: all lint function bench mutants synth floorplan place early check-floorplan ci model signoff clean
+.PHONY: all lint function bench model synth floorplan place cts route finish global-place early check-floorplan ci clean
 
 all: place
 
@@ -25,14 +25,14 @@ model:
 	bash protocol/run.sh $(BUILD)/protocol
 
 # FLOW
-synth floorplan place:
+synth floorplan place cts route finish global-place:
 	$(MAKE) -f flow/Makefile.flow BUILD=$(FLOW_BUILD) $@
 
-early: place
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
+early: global-place
+	signoff run $(CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
 
-check-floorplan: place
-	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+check-floorplan: global-place
+	$(MAKE) -f flow/Makefile.flow BUILD=$(FLOW_BUILD) check-floorplan
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -26,14 +26,16 @@ step() {
 step function signoff run $CONFIG -j "$NUM_CORES" --only lock,design,bench,mutants --out "$BUILD/signoff/ci_function"
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step flow make place BUILD="$BUILD"
-if [ -f "$RESULTS/3_place.odb" ]; then
-  step early signoff run $CONFIG -j "$NUM_CORES" --early "$RESULTS/3_place.odb" --out "$BUILD/signoff/ci_early"
-  step floorplan openroad -exit -no_init -threads "$NUM_CORES" scripts/check_floorplan.tcl
+step flow make global-place BUILD="$BUILD"
+if [ -f "$RESULTS/3_3_place_gp.odb" ]; then
+  step gate scripts/flow_gate.sh "$RESULTS/3_3_place_gp.odb"
+  step early signoff run $CONFIG -j "$NUM_CORES" --early "$RESULTS/3_3_place_gp.odb" --out "$BUILD/signoff/ci_early"
+  step floorplan make -f flow/Makefile.flow BUILD="$BUILD/flow" check-floorplan
 else
+  echo "=== gate: FAILED (no placed database)"
   echo "=== early: FAILED (no placed database)"
   echo "=== floorplan: FAILED (no placed database)"
-  failed=$((failed + 2))
+  failed=$((failed + 3))
 fi
 
 echo "$passed passed, $failed failed"
