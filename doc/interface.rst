@@ -495,8 +495,9 @@ Credits
 Rename holds ``ENTRIES`` credits per queue after reset. It spends one for each
 operation it transfers to a queue and gets one back for each cycle in which
 ``disp_credit[q]`` is 1. A queue frees at most one entry per cycle, so a pulse
-always means one credit. The pulse of an operation is in its issue cycle, the
-same cycle in which it is presented on ``iss_*`` or ``lsu_*``.
+always means one credit. The pulse of an operation is in the cycle after its
+issue cycle, one cycle after it is presented on ``iss_*`` or ``lsu_*``, because
+the entry is freed at the end of that issue cycle.
 
 Write timing
 ------------
@@ -706,9 +707,12 @@ counted since.
 Event counters
 ==============
 
-The 16 counters are 48 bits wide on ``clk`` and wrap at 2^48. A counter adds
-the events of a cycle at the edge that ends it, while ``COUNT_EN`` is 1 in that
-cycle, and never at a reset edge of ``clk``. A clear request and an increment of
+The 16 counters are 48 bits wide on ``clk`` and wrap at 2^48. The events of a
+cycle are registered at the edge that ends it, while ``COUNT_EN`` is 1 in that
+cycle, and the counter adds them at the next edge, so a counter shows an event
+one ``clk`` edge after the end of the cycle named below. The register keeps the
+late event decisions away from the 48-bit adders. Nothing is registered or
+added at a reset edge of ``clk``. A clear request and a registered increment of
 one counter at one edge leave it at 0.
 
 .. list-table::
@@ -737,15 +741,15 @@ one counter at one edge leave it at 0.
      - 0 or 1
    * - 4
      - confirmed issues
-     - S+2
+     - S+3
      - 0 to 8
    * - 5
      - wrong guesses, the other source not present at the check
-     - S+2
+     - S+3
      - 0 to 8
    * - 6
      - copies dropped by a kill while the other source was present
-     - S+2
+     - S+3
      - 0 to 8
    * - 7
      - load cancels that killed a load wakeup
@@ -766,7 +770,7 @@ one counter at one edge leave it at 0.
      - 0 or 1
    * - 11
      - training requests dropped
-     - S+2 of the request
+     - S+3 of the request
      - 0 to 8
    * - 12
      - operations written into ready entries
@@ -839,8 +843,8 @@ Requests on one resource
      - the clear wins, and this cannot happen under the tag reuse rule
    * - AXI4-Lite read and write of one register at one ``aclk`` edge
      - the read returns the old value
-   * - a counter clear and an increment at one edge
-     - the counter becomes 0
+   * - a counter clear and a registered increment at one edge
+     - the counter becomes 0, and the increment is lost
    * - a ``COUNT_LO`` read and a clear of that counter at one ``aclk`` edge
      - the read returns the value before the clear
    * - a ``CONFIG`` write and the ``clk`` logic using it at one edge

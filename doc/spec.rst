@@ -125,10 +125,13 @@ and a register written at the end of a cycle is visible in the next one.
        ports, the destination tag onto the port's bus.
    * - S+2
      - Payload data. Register-read check of the other source, kill check,
-       confirmation or cancel at the end of the cycle.
+       confirmation or cancel, written into the output registers and into the
+       queue's S+3 register at the end of the cycle.
    * - S+3
-     - ``iss_*`` or ``lsu_*`` outputs from flops, and the credit pulse of the
-       freed entry.
+     - ``iss_*`` or ``lsu_*`` outputs from flops. The queue frees, releases or
+       swaps the entry at the end of the cycle.
+   * - S+4
+     - Credit pulse of the freed entry.
 
 The example below follows a single-cycle producer A on port 0 and a consumer B
 on port 1 that reads A, both in one group, with every other source ready and no
@@ -154,14 +157,17 @@ contention.
      - payload read, A's tag on bus 0
      - matches bus 0, requests and is granted (S of B)
    * - S+2 of A
-     - check passes, entry freed at the end of the cycle
+     - check passes
      - payload read, B's tag on bus 1
    * - S+3 of A
-     - ``iss_valid[0]``, ``disp_credit[0]``, scoreboard marks A
+     - ``iss_valid[0]``, entry freed at the end of the cycle
      - check passes
    * - S+4 of A
-     -
-     - ``iss_valid[1]``, ``disp_credit[1]``
+     - ``disp_credit[0]``
+     - ``iss_valid[1]``
+   * - S+5 of A
+     - scoreboard marks A
+     - ``disp_credit[1]``
 
 From the edge at which a group transfers (end of D0) to the edge at which its
 operation leaves on its port (end of S+3) there are five clock edges, one fewer
@@ -291,11 +297,12 @@ compared. A swap to src2 gives ``min(counter + 1, 3)`` and a swap to src1 gives
 guess. Only operations with a valid PC index train, and training continues
 while ``PRED_EN`` is 0.
 
-The check stages of the eight queues raise training requests in S+2. In each
+The check stages of the eight queues decide training requests in S+2 and present
+them from their S+3 registers. In each
 cycle the lowest-numbered requesting port is accepted into the training
 register, and every other request of that cycle is dropped and counted. A
-request accepted at the end of cycle c is written into all six copies in
-c + 1, with a write mask that selects the two bits of the counter. One request
+request accepted at the end of cycle c (S+3) is written into all six copies
+in c + 1, with a write mask that selects the two bits of the counter. One request
 enters and one leaves per cycle, so a single place is enough and the register is
 never full when a request arrives. A read of a row in the cycle in which it is written
 returns the old word, so that operation sees the counter before training.
@@ -423,14 +430,22 @@ invalid or when the rule above finds it. The copy is confirmed when it is not
 dropped and the other source is present. A wrong guess is a missing other
 source, whether or not the copy was also dropped.
 
-* Confirmed: the entry is freed at the end of S+2, the outputs are written, and
-  the credit pulse follows in S+3.
-* Dropped without a wrong guess: the entry clears issued and waits again with
-  its own ready tracking.
-* Wrong guess: the entry clears issued, swaps its compared and other sources,
-  takes its ready bit from the rule applied to the new compared source in that
-  cycle over ages 0 to 3, stores the trained counter and raises a training
-  request. A kill of the old compared source in that cycle only drops the copy.
+The outputs take the decision at the end of S+2. The entry takes it one cycle
+later, from the queue's S+3 register, so that ``lsu_cancel`` reaches only the
+output valid bits, the kill bits and that register in its arrival cycle.
+
+* Confirmed: the outputs are written at the end of S+2, the entry is freed at
+  the end of S+3, and the credit pulse follows in S+4.
+* Dropped without a wrong guess: the entry clears issued at the end of S+3 and
+  waits again with its own ready tracking, which runs through S+1 to S+3 as in
+  any cycle.
+* Wrong guess: at the end of S+3 the entry clears issued, swaps its compared and
+  other sources, takes its ready bit from the rule applied in S+3 to the new
+  compared source over ages 0 to 3, stores the trained counter, and the
+  training request is presented from the S+3 register. A kill of the old
+  compared source only drops the copy.
+
+A cancelled entry can therefore be picked again from S+4.
 
 An entry keeps its age through a replay, so the replay is picked before younger
 work. At most one entry per queue is freed per cycle, so one credit bit per
@@ -445,8 +460,13 @@ Scoreboard
 ==========
 
 The scoreboard holds 256 bits, 1 when the value of the tag is present. Reset
-marks every tag. A tag is marked from the cycle in which a consumer checking it
-would receive the value, and a load only after its cancel window.
+marks every tag. A broadcast marks its tag when it leaves the three-cycle bus
+history unkilled, so a result is always either on a bus in the history or in
+the scoreboard, and the readiness rule is complete in every cycle. Every set
+comes from registered history bits, so ``lsu_cancel`` never reaches the
+scoreboard. A writeback tag is marked straight from its capture register,
+because its broadcast may wait behind load wakeups, and a writeback broadcast
+does not mark again.
 
 .. list-table::
    :header-rows: 1
@@ -458,21 +478,21 @@ would receive the value, and a load only after its cancel window.
    * - dispatch of a new producer (clear)
      - D1
      - D1 + 1
-   * - single-cycle result (ports 0 to 4)
-     - S+2, when confirmed
-     - S+3
-   * - multiply result (port 5)
-     - S+4
+   * - single-cycle result (ports 0 to 4), broadcast in S+1
+     - S+4, when not killed
      - S+5
-   * - load hit (ports 6 and 7)
-     - S+6, when ``lsu_cancel`` is low
+   * - multiply result (port 5), broadcast in S+3
+     - S+6
      - S+7
+   * - load hit (ports 6 and 7), broadcast in S+4
+     - S+7, when ``lsu_cancel`` was low in S+6
+     - S+8
    * - writeback tag at the pin in cycle w
      - w + 1
      - w + 2
 
-It has 12 read ports for dispatch, 8 for the check stages, 10 set ports and 6
-clear ports. A clear and a set of one tag in one cycle leave it clear. This
+It has 20 read ports (12 for dispatch, 8 for the check stages), 10 set ports and
+6 clear ports. A clear and a set of one tag in one cycle leave it clear. This
 cannot happen under the tag reuse rule of section Contracts.
 
 Writeback buffer
