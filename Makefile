@@ -7,7 +7,7 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 
 export NUM_CORES
 
-.PHONY: all lint function bench model synth floorplan place cts route finish global-place early check-floorplan ci clean
+.PHONY: all lint function bench model synth floorplan place cts route finish global-place early check-floorplan picture ci clean
 
 all: place
 
@@ -33,6 +33,11 @@ early: global-place
 
 check-floorplan: global-place
 	$(MAKE) -f flow/Makefile.flow BUILD=$(FLOW_BUILD) check-floorplan
+
+# LAYOUT PICTURE
+picture:
+	ODB=$(or $(ODB),$(RESULTS)/3_3_place_gp.odb) DEF=$(BUILD)/picture.def openroad -exit -no_init scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture.def runs/layout.png
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -90,6 +90,17 @@ package iq_model_pkg;
 
   typedef struct {
     bit valid;
+    int index;
+    bit confirm;
+    bit wrong_guess;
+    bit kill_drop;
+    bit [1:0] trained;
+    bit train;
+    bit [PC_W-1:0] pc_index;
+  } outcome_t;
+
+  typedef struct {
+    bit valid;
     tag_t tag;
     bit load_own;
     bit killed;
@@ -106,7 +117,7 @@ package iq_model_pkg;
     operation_t operation;
   } port_t;
 
-  class iq_model #(int ENTRIES = 16);
+  class iq_model #(int ENTRIES = 12);
 
     localparam int WAKE_ENTRIES = ENTRIES - ENTRIES / 4;
 
@@ -146,6 +157,7 @@ package iq_model_pkg;
       bit grant_valid [QUEUES];
       int grant_index [QUEUES];
       copy_t check [QUEUES];
+      outcome_t outcome [QUEUES];         // S+3 stage
 
       // buses and writeback
       bus_t history [BUSES][HISTORY+1];   // ages 1..3, index 0 unused
@@ -162,6 +174,7 @@ package iq_model_pkg;
 
       // event counters
       bit [47:0] count [COUNTERS];
+      bit [3:0] event_q [COUNTERS];
       bit clear_seen;
 
       // AXI slave and configuration
@@ -201,7 +214,7 @@ package iq_model_pkg;
     bit [1:0] train_request_counter [QUEUES];
 
     // Also hold disp_ready low while rst_stage[0] shows the reset coming, so no
-    // group transfers in the three edges before the first reset edge.
+    // group transfers at the two edges before the first reset edge.
     bit early_dispatch_block;
 
     int assertions;
@@ -364,6 +377,7 @@ package iq_model_pkg;
         select_stage();
         grant_stage();
         check_stage();
+        update_stage();
         load_and_writeback();
         shift_history();
         dispatch_write();
@@ -464,6 +478,7 @@ package iq_model_pkg;
         nxt.grant_valid[q] = 1'b0;
         nxt.grant_index[q] = 0;
         nxt.check[q] = '{default: 0};
+        nxt.outcome[q] = '{default: 0};
         nxt.port[q] = '{default: 0};
       end
       foreach (nxt.history[b, a])
@@ -612,11 +627,12 @@ package iq_model_pkg;
         copy_t c;
         entry_t e;
         match_t m;
+        outcome_t o;
         bit kill_drop;
         bit other_present;
         bit confirm;
-        bit wrong_guess;
         c = cur.check[q];
+        o = '{default: 0};
         confirm = 1'b0;
         if (c.valid) begin
           e = cur.entry[q][c.index];
@@ -633,28 +649,26 @@ package iq_model_pkg;
           else
             other_present = !other_valid(e) || present(other_tag(e), 4'b1100, m);
           confirm = !kill_drop && other_present;
-          wrong_guess = !other_present;
 
-          events[EV_CONFIRM] += int'(confirm);
-          events[EV_WRONG_GUESS] += int'(wrong_guess);
-          events[EV_KILL_DROP] += int'(kill_drop && other_present);
-
-          if (confirm)
-            nxt.entry[q][c.index].valid = 1'b0;
-          else begin
-            nxt.entry[q][c.index].issued = 1'b0;
-            if (wrong_guess)
-              swap_entry(q, c.index);
-          end
-
-          if (confirm && q < 5 && c.operation.dst_valid)
-            set_now[c.operation.dst_tag] = 1'b1;
+          // outcome for S+3
+          o.valid = 1'b1;
+          o.index = c.index;
+          o.confirm = confirm;
+          o.wrong_guess = !other_present;
+          o.kill_drop = kill_drop;
+          o.trained = e.operation.counter;
+          if (!e.swap)
+            o.trained = (o.trained == 2'd3) ? 2'd3 : o.trained + 2'd1;
+          else
+            o.trained = (o.trained == 2'd0) ? 2'd0 : o.trained - 2'd1;
+          o.train = o.wrong_guess && e.operation.pc_valid;
+          o.pc_index = e.operation.pc_index;
         end
+        nxt.outcome[q] = o;
 
         // S+3 registers
         nxt.port[q].valid = confirm;
         nxt.port[q].operation = confirm ? c.operation : '{default: 0};
-        nxt.credit[q] = confirm;
         if (q < 5)
           nxt.kill_next[q] = c.valid && c.operation.dst_valid && !confirm;
         if (q == 5)
@@ -664,11 +678,42 @@ package iq_model_pkg;
       end
     endfunction
 
-    // A wrong guess compares the other source from now on and trains the predictor.
-    local function void swap_entry(int q, int index);
+    // S+3: ENTRY UPDATE, CREDIT AND TRAINING REQUEST
+
+    // The entry is still issued in S+3, so it cannot be picked before S+4.
+    local function void update_stage();
+      for (int q = 0; q < QUEUES; q++) begin
+        outcome_t o;
+        o = cur.outcome[q];
+        nxt.credit[q] = o.valid && o.confirm;
+        if (!o.valid)
+          continue;
+
+        events[EV_CONFIRM] += int'(o.confirm);
+        events[EV_WRONG_GUESS] += int'(o.wrong_guess);
+        events[EV_KILL_DROP] += int'(o.kill_drop && !o.wrong_guess);
+
+        if (o.confirm)
+          nxt.entry[q][o.index].valid = 1'b0;
+        else begin
+          nxt.entry[q][o.index].issued = 1'b0;
+          if (o.wrong_guess)
+            swap_entry(q, o.index, o.trained);
+        end
+
+        if (o.train) begin
+          train_request[q] = 1'b1;
+          train_request_index[q] = o.pc_index;
+          train_request_counter[q] = o.trained;
+        end
+      end
+    endfunction
+
+    // A wrong guess compares the other source from now on. Its readiness is
+    // taken in S+3 and overrides the entry's own tracking of that cycle.
+    local function void swap_entry(int q, int index, bit [1:0] trained);
       entry_t e;
       match_t m;
-      bit [1:0] trained;
       e = cur.entry[q][index];
       nxt.entry[q][index].swap = !e.swap;
       nxt.entry[q][index].ready = present(other_tag(e), 4'b1111, m);
@@ -680,17 +725,7 @@ package iq_model_pkg;
         nxt.entry[q][index].wake_bus = 3'd0;
         nxt.entry[q][index].wake_age = SETTLED;
       end
-      trained = e.operation.counter;
-      if (!e.swap)
-        trained = (trained == 2'd3) ? 2'd3 : trained + 2'd1;
-      else
-        trained = (trained == 2'd0) ? 2'd0 : trained - 2'd1;
       nxt.entry[q][index].operation.counter = trained;
-      if (e.operation.pc_valid) begin
-        train_request[q] = 1'b1;
-        train_request_index[q] = e.operation.pc_index;
-        train_request_counter[q] = trained;
-      end
     endfunction
 
     // LOAD WAKEUP DELAY AND WRITEBACK BUFFERS
@@ -984,27 +1019,31 @@ package iq_model_pkg;
 
     // SCOREBOARD
 
+    // A broadcast is marked once it leaves the history at age 3 unkilled.
+    // Writeback broadcasts are left out, because their capture register marks them.
     local function void update_scoreboard();
-      if (cur.history[5][1].valid)
-        set_now[cur.history[5][1].tag] = 1'b1;
-      for (int i = 0; i < 2; i++) begin
+      for (int b = 0; b < BUSES; b++) begin
         bus_t h;
-        h = cur.history[6+i][2];
-        if (h.valid && h.load_own && !in.lsu_cancel[i])
+        h = cur.history[b][3];
+        if (h.valid && !h.killed && (b < 6 || h.load_own))
           set_now[h.tag] = 1'b1;
+      end
+      for (int i = 0; i < 2; i++)
         if (cur.wb_capture[i].valid)
           set_now[cur.wb_capture[i].tag] = 1'b1;
-      end
       nxt.marked = (cur.marked | set_now) & ~clear_now;
     endfunction
 
     // EVENT COUNTERS
 
+    // Counts are registered once and added at the next edge.
     local function void update_counters();
       bit clear;
       if (reset_edge) begin
-        foreach (nxt.count[n])
+        foreach (nxt.count[n]) begin
           nxt.count[n] = '0;
+          nxt.event_q[n] = '0;
+        end
         nxt.clear_seen = cur.clear_toggle;
         return;
       end
@@ -1012,9 +1051,10 @@ package iq_model_pkg;
       clear = cur.clear_toggle != cur.clear_seen;
       for (int n = 0; n < COUNTERS; n++) begin
         bit [47:0] value;
-        value = cur.count[n];
-        if (cur.config_bits[1])
-          value = value + 48'(events[n]);
+        if (events[n] > 15)
+          flag($sformatf("event %0d count %0d exceeds its 4-bit field", n, events[n]));
+        nxt.event_q[n] = cur.config_bits[1] ? 4'(events[n]) : 4'd0;
+        value = cur.count[n] + 48'(cur.event_q[n]);
         if (clear && cur.clear_mask[n])
           value = '0;
         nxt.count[n] = value;
