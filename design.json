@@ -16,14 +16,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "aclk", "period_ns": 2.352, "target_ns": 2.352}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "capua_iq_tb",
-    "files": ["tb/iq_tb_types_pkg.sv", "tb/iq_model_pkg.sv", "tb/capua_iq_tb.sv"],
+    "files": [
+      "tb/iq_tb_types_pkg.sv",
+      "tb/iq_model_pkg.sv",
+      "tb/iq_bench_if.sv",
+      "tb/iq_bench_pkg.sv",
+      "tb/iq_bench_tests_pkg.sv",
+      "tb/capua_iq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -41,9 +66,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/iq_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["sdc/capua_iq_func.sdc", "sdc/capua_iq_shift.sdc"]},
-  "goal": {"figure": "bench_issue_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/capua_iq_func.sdc",
+      "sdc/capua_iq_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

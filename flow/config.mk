@@ -33,6 +33,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # SYNTHESIS
 export ABC_CLOCK_PERIOD_IN_PS = 1176
+# The SAT-based sharing pass ran for over 20 minutes on the kill-case muxes without result.
+export SYNTH_ARGS = -noshare
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 

@@ -2,7 +2,7 @@
 module capua_iq
   import iq_pkg::*;
 #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 12
 )
 (
   input  logic          clk,
@@ -150,10 +150,10 @@ module capua_iq
   logic [QUEUES*TAG_W-1:0]     write_src1_tag;
   logic [QUEUES-1:0]           write_src2_valid;
   logic [QUEUES*TAG_W-1:0]     write_src2_tag;
-  logic [QUEUES-1:0]           write_compare_src2;
-  logic [QUEUES-1:0]           write_ready;
-  logic [QUEUES*3-1:0]         write_wake_bus;
-  logic [QUEUES*2-1:0]         write_wake_age;
+  logic [QUEUES*4-1:0]         write_compare_src2;
+  logic [QUEUES*4-1:0]         write_ready;
+  logic [QUEUES*12-1:0]        write_wake_bus;
+  logic [QUEUES*8-1:0]         write_wake_age;
   logic [QUEUES-1:0]           write_pc_valid;
   logic [QUEUES*PC_W-1:0]      write_pc_index;
   logic [QUEUES*COUNTER_W-1:0] write_counter;
@@ -253,14 +253,15 @@ module capua_iq
   logic [QUEUES-1:0]        s2_valid;
   logic [QUEUES-1:0]        s2_confirm;
   logic [QUEUES-1:0]        s2_broadcast;
-  logic [QUEUES-1:0]        s2_wrong_guess;
-  logic [QUEUES-1:0]        s2_kill_drop;
   logic [QUEUES-1:0]        s2_dst_valid;
   logic [QUEUES*TAG_W-1:0]  s2_dst_tag;
   logic [QUEUES-1:0]        s2_src1_valid;
   logic [QUEUES*TAG_W-1:0]  s2_src1_tag;
   logic [QUEUES-1:0]        s2_src2_valid;
   logic [QUEUES*TAG_W-1:0]  s2_src2_tag;
+  logic [QUEUES-1:0]        s3_confirm;
+  logic [QUEUES-1:0]        s3_wrong_guess;
+  logic [QUEUES-1:0]        s3_kill_drop;
   logic [QUEUES*OP_W-1:0]   payload_data;
 
   for (genvar q = 0; q < QUEUES; q++) begin : gen_queue
@@ -283,10 +284,10 @@ module capua_iq
       .write_src1_tag     (write_src1_tag[q*TAG_W +: TAG_W]),
       .write_src2_valid   (write_src2_valid[q]),
       .write_src2_tag     (write_src2_tag[q*TAG_W +: TAG_W]),
-      .write_compare_src2 (write_compare_src2[q]),
-      .write_ready        (write_ready[q]),
-      .write_wake_bus     (write_wake_bus[q*3 +: 3]),
-      .write_wake_age     (write_wake_age[q*2 +: 2]),
+      .write_compare_src2 (write_compare_src2[q*4 +: 4]),
+      .write_ready        (write_ready[q*4 +: 4]),
+      .write_wake_bus     (write_wake_bus[q*12 +: 12]),
+      .write_wake_age     (write_wake_age[q*8 +: 8]),
       .write_pc_valid     (write_pc_valid[q]),
       .write_pc_index     (write_pc_index[q*PC_W +: PC_W]),
       .write_counter      (write_counter[q*COUNTER_W +: COUNTER_W]),
@@ -297,6 +298,8 @@ module capua_iq
       .hist_tag           (hist_tag),
       .hist_killed        (hist_killed),
       .pick_block         (q >= 6 ? wb_skip[q % 2] : 1'b0),
+      .writeback_valid    (set_valid[QUEUES +: 2]),
+      .writeback_tag      (set_tag[QUEUES*TAG_W +: 2*TAG_W]),
       .grant_valid        (grant_valid[q]),
       .grant_index        (grant_index[q*5 +: 5]),
       .own_bus_valid      (own_bus_valid[q]),
@@ -306,14 +309,15 @@ module capua_iq
       .s2_valid           (s2_valid[q]),
       .s2_confirm         (s2_confirm[q]),
       .s2_broadcast       (s2_broadcast[q]),
-      .s2_wrong_guess     (s2_wrong_guess[q]),
-      .s2_kill_drop       (s2_kill_drop[q]),
       .s2_dst_valid       (s2_dst_valid[q]),
       .s2_dst_tag         (s2_dst_tag[q*TAG_W +: TAG_W]),
       .s2_src1_valid      (s2_src1_valid[q]),
       .s2_src1_tag        (s2_src1_tag[q*TAG_W +: TAG_W]),
       .s2_src2_valid      (s2_src2_valid[q]),
       .s2_src2_tag        (s2_src2_tag[q*TAG_W +: TAG_W]),
+      .s3_confirm         (s3_confirm[q]),
+      .s3_wrong_guess     (s3_wrong_guess[q]),
+      .s3_kill_drop       (s3_kill_drop[q]),
       .train_valid        (train_valid[q]),
       .train_index        (train_index[q*PC_W +: PC_W]),
       .train_counter      (train_counter[q*COUNTER_W +: COUNTER_W])
@@ -343,6 +347,7 @@ module capua_iq
     .s2_valid          (s2_valid),
     .s2_confirm        (s2_confirm),
     .s2_broadcast      (s2_broadcast),
+    .s3_confirm        (s3_confirm),
     .s2_dst_valid      (s2_dst_valid),
     .s2_dst_tag        (s2_dst_tag),
     .s2_src1_valid     (s2_src1_valid),
@@ -397,9 +402,9 @@ module capua_iq
   assign event_count[1*4 +: 4] = 4'(group_event);
   assign event_count[2*4 +: 4] = 4'(write_count);
   assign event_count[3*4 +: 4] = 4'(hold_event);
-  assign event_count[4*4 +: 4] = ones(s2_confirm);
-  assign event_count[5*4 +: 4] = ones(s2_wrong_guess);
-  assign event_count[6*4 +: 4] = ones(s2_kill_drop);
+  assign event_count[4*4 +: 4] = ones(s3_confirm);
+  assign event_count[5*4 +: 4] = ones(s3_wrong_guess);
+  assign event_count[6*4 +: 4] = ones(s3_kill_drop);
   assign event_count[7*4 +: 4] = 4'(load_cancel_count);
   assign event_count[8*4 +: 4] = 4'(wb_capture_count);
   assign event_count[9*4 +: 4] = 4'(wb_skip_count);

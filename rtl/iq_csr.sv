@@ -215,10 +215,22 @@ module iq_csr #(
 
   assign clear_hit = clear_toggle ^ clear_seen;
 
+  // EVENT REGISTER
+  // The event counts are registered once before they are added, so the late
+  // event sources end at this register and not at the counter gate enables.
+  logic [63:0] event_q;
+
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      event_q <= '0;
+    end else begin
+      event_q <= count_enable ? event_count : 64'h0;
+    end
+  end
+
   // EVENT COUNTERS
   // The low bits are clocked on events and the high bits only on a carry out
-  // of them. The late event inputs reach only the short low adder and the
-  // gate enables, while the high bits load their own increment.
+  // of them, so the high bits load their own increment.
   for (genvar n = 0; n < COUNTERS; n++) begin : counter
     logic [3:0]        events;
     logic              zero;
@@ -230,11 +242,11 @@ module iq_csr #(
     logic [LOW_W-1:0]  count_low;
     logic [HIGH_W-1:0] count_high;
 
-    assign events = event_count[n*4 +: 4];
+    assign events = event_q[n*4 +: 4];
     assign zero = clk_reset | (clear_hit & clear_mask[n]);
     assign low_sum = {1'b0, count_low} + (LOW_W+1)'(events);
-    assign low_enable = zero | (count_enable & (events != 4'd0));
-    assign high_enable = zero | (count_enable & low_sum[LOW_W]);
+    assign low_enable = zero | (events != 4'd0);
+    assign high_enable = zero | low_sum[LOW_W];
 
     iq_clock_gate low_gate (
       .clk         (clk),

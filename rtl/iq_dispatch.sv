@@ -31,7 +31,9 @@ module iq_dispatch
 
   input  logic [BUSES-1:0]            bus_valid,
   input  logic [BUSES*TAG_W-1:0]      bus_tag,
-  input  logic [BUSES-1:0]            bus_kill,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [BUSES-1:0]            bus_kill,      // the load bits are applied in the queues
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [BUSES*HISTORY-1:0]    hist_valid,
   input  logic [BUSES*HISTORY*TAG_W-1:0] hist_tag,
   input  logic [BUSES-1:0]            hist_killed,
@@ -49,10 +51,10 @@ module iq_dispatch
   output logic [QUEUES*TAG_W-1:0]     write_src1_tag,
   output logic [QUEUES-1:0]           write_src2_valid,
   output logic [QUEUES*TAG_W-1:0]     write_src2_tag,
-  output logic [QUEUES-1:0]           write_compare_src2,
-  output logic [QUEUES-1:0]           write_ready,
-  output logic [QUEUES*3-1:0]         write_wake_bus,
-  output logic [QUEUES*2-1:0]         write_wake_age,
+  output logic [QUEUES*4-1:0]         write_compare_src2,   // four load kill cases per queue
+  output logic [QUEUES*4-1:0]         write_ready,
+  output logic [QUEUES*12-1:0]        write_wake_bus,
+  output logic [QUEUES*8-1:0]         write_wake_age,
   output logic [QUEUES-1:0]           write_pc_valid,
   output logic [QUEUES*PC_W-1:0]      write_pc_index,
   output logic [QUEUES*COUNTER_W-1:0] write_counter,
@@ -115,6 +117,8 @@ module iq_dispatch
   // buffer is empty), so the late steering result moves only the head
   // pointer and the slot valid bits.
   logic                  head_ptr;
+  logic [SLOTS-1:0]      slot_ptr;       // copies of head_ptr for the steering fields
+  logic [SLOTS-1:0]      op_ptr;         // copies of head_ptr for the payload
   logic                  tail_ptr;
   logic [SLOTS-1:0]      group_valid [GROUPS];
   slot_t [SLOTS-1:0]     group_data [GROUPS];
@@ -147,6 +151,19 @@ module iq_dispatch
     assign group_data[g] = data;
   end
 
+  // Each slot reads the head through its own copies of the pointer, so that no
+  // pointer flop drives the whole group multiplexer. Every copy toggles on
+  // its own value, which also keeps synthesis from merging them.
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      slot_ptr <= '0;
+      op_ptr <= '0;
+    end else begin
+      slot_ptr <= slot_ptr ^ {SLOTS{head_done}};
+      op_ptr <= op_ptr ^ {SLOTS{head_done}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clk_reset) begin
       head_ptr <= 1'b0;
@@ -170,8 +187,13 @@ module iq_dispatch
   slot_t [SLOTS-1:0] head;
   logic [SLOTS-1:0]  pending;
 
-  assign head = group_data[head_ptr];
-  assign pending = group_valid[head_ptr];
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      head[s] = slot_ptr[s] ? group_data[1][s] : group_data[0][s];
+      head[s].op = op_ptr[s] ? group_data[1][s].op : group_data[0][s].op;
+      pending[s] = slot_ptr[s] ? group_valid[1][s] : group_valid[0][s];
+    end
+  end
 
   // SCOREBOARD READ
   always_comb begin
@@ -204,7 +226,7 @@ module iq_dispatch
   // READINESS AT WRITE
   // Everything but the age-2 kill is settled per slot. Age 2 is kept as one
   // match bit per bus, and the current kill is applied after the queue
-  // select, because bus_kill of the load pipes follows lsu_cancel at 765 ps.
+  // select.
   typedef struct packed {
     logic                 early_present;  // marked, or a live match at age 3, 1 or 0
     logic [BUSES-1:0]     age2_hit;       // age-2 matches before the current kill
@@ -364,7 +386,15 @@ module iq_dispatch
   // COMPARED SOURCE AND READY BIT
   // Only the age-2 match sees the current kill. The outcome is worked out
   // ahead for each of the four cases of the two sources' age-2 matches being
-  // live, and the kill then only selects one of them.
+  // live. The kill bits of the load buses follow lsu_cancel, so the results
+  // are given to the queue for each case of those two bits, and the queue
+  // selects one in front of its entry registers.
+  function automatic logic alive_select(input logic [3:0] values, input logic [1:0] alive);
+    if (alive[1])
+      return alive[0] ? values[3] : values[2];
+    return alive[0] ? values[1] : values[0];
+  endfunction
+
   function automatic logic [2:0] lowest(input logic [BUSES-1:0] hits);
     lowest = 3'd0;
     for (int b = BUSES-1; b >= 0; b--)
@@ -412,22 +442,26 @@ module iq_dispatch
         end
       end
 
-      live1 = queue_source1[q].age2_hit & ~bus_kill;
-      live2 = queue_source2[q].age2_hit & ~bus_kill;
-      alive = {|live1, |live2};
+      for (int k = 0; k < 4; k++) begin
+        live1 = queue_source1[q].age2_hit & ~{2'(k), bus_kill[5:0]};
+        live2 = queue_source2[q].age2_hit & ~{2'(k), bus_kill[5:0]};
+        alive = {|live1, |live2};
 
-      write_compare_src2[q] = compare_case[alive];
-      write_ready[q] = ready_case[alive];
-      if (compare_case[alive])
-        age2_bus = lowest(live2);
-      else
-        age2_bus = lowest(live1);
-      if (age2_case[alive]) begin
-        write_wake_bus[q*3 +: 3] = age2_bus;
-        write_wake_age[q*2 +: 2] = 2'd2;
-      end else begin
-        write_wake_bus[q*3 +: 3] = early_bus_case[alive];
-        write_wake_age[q*2 +: 2] = early_age_case[alive];
+        write_compare_src2[q*4 + k] = alive_select(compare_case, alive);
+        write_ready[q*4 + k] = alive_select(ready_case, alive);
+        if (alive_select(compare_case, alive))
+          age2_bus = lowest(live2);
+        else
+          age2_bus = lowest(live1);
+        if (alive_select(age2_case, alive)) begin
+          write_wake_bus[(q*4 + k)*3 +: 3] = age2_bus;
+          write_wake_age[(q*4 + k)*2 +: 2] = 2'd2;
+        end else begin
+          for (int j = 0; j < 3; j++)
+            write_wake_bus[(q*4 + k)*3 + j] = alive_select({early_bus_case[3][j], early_bus_case[2][j], early_bus_case[1][j], early_bus_case[0][j]}, alive);
+          for (int j = 0; j < 2; j++)
+            write_wake_age[(q*4 + k)*2 + j] = alive_select({early_age_case[3][j], early_age_case[2][j], early_age_case[1][j], early_age_case[0][j]}, alive);
+        end
       end
     end
   end

@@ -13,6 +13,7 @@ module iq_issue
   input  logic [7:0]   s2_confirm,
   input  logic [7:0]   s2_broadcast,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [7:0]   s3_confirm,      // entry freed at the end of S+3
   input  logic [7:0]   s2_dst_valid,
   input  logic [63:0]  s2_dst_tag,
   input  logic [7:0]   s2_src1_valid,
@@ -93,7 +94,7 @@ module iq_issue
       port_dst_valid <= s2_dst_valid;
       port_src1_valid <= s2_src1_valid;
       port_src2_valid <= s2_src2_valid;
-      credit <= s2_confirm;
+      credit <= s3_confirm;
     end
 
   // Data fields load every cycle because they matter only with their valid.
@@ -202,6 +203,7 @@ module iq_issue
   logic [SINGLE_PORTS-1:0] kill_q;
   logic [PIPES-1:0]        own_age1;
   logic [PIPES-1:0]        own_age2;
+  logic [PIPES-1:0]        own_age3;
 
   always_ff @(posedge clk)
     if (clk_reset)
@@ -236,6 +238,7 @@ module iq_issue
       hist_valid <= '0;
       own_age1 <= '0;
       own_age2 <= '0;
+      own_age3 <= '0;
     end else begin
       for (int b = 0; b < BUSES; b++) begin
         hist_valid[b*HISTORY] <= bus_valid[b];
@@ -244,6 +247,7 @@ module iq_issue
       end
       own_age1 <= load_valid;
       own_age2 <= own_age1;
+      own_age3 <= own_age2;
     end
 
   always_ff @(posedge clk) begin
@@ -258,19 +262,18 @@ module iq_issue
   assign hist_killed = killed_q;
 
   // SCOREBOARD SETS
-  // Single-cycle results at S+2, multiply at S+4, loads at S+6 after their cancel, writeback at w+1.
+  // A broadcast is marked when it leaves the history at age 3 unkilled, so the mark starts
+  // where the history ends and no set waits for a kill of the current cycle. Writeback
+  // broadcasts on the load buses are not marked again, because their capture register set them.
   always_comb begin
     set_valid = '0;
     set_tag = '0;
-    for (int b = 0; b < SINGLE_PORTS; b++) begin
-      set_valid[b] = s2_confirm[b] && s2_dst_valid[b];
-      set_tag[b*TAG_W +: TAG_W] = s2_dst_tag[b*TAG_W +: TAG_W];
+    for (int b = 0; b < BUSES; b++) begin
+      set_valid[b] = hist_valid[b*HISTORY+2] && !hist_killed[b];
+      set_tag[b*TAG_W +: TAG_W] = hist_tag[(b*HISTORY+2)*TAG_W +: TAG_W];
     end
-    set_valid[MULTIPLY_PORT] = hist_valid[MULTIPLY_PORT*HISTORY];
-    set_tag[MULTIPLY_PORT*TAG_W +: TAG_W] = hist_tag[(MULTIPLY_PORT*HISTORY)*TAG_W +: TAG_W];
     for (int i = 0; i < PIPES; i++) begin
-      set_valid[LOAD_PORT+i] = own_age2[i] && !lsu_cancel[i];
-      set_tag[(LOAD_PORT+i)*TAG_W +: TAG_W] = hist_tag[((LOAD_PORT+i)*HISTORY+1)*TAG_W +: TAG_W];
+      set_valid[LOAD_PORT+i] = set_valid[LOAD_PORT+i] && own_age3[i];
       set_valid[QUEUES+i] = capture_valid[i];
       set_tag[(QUEUES+i)*TAG_W +: TAG_W] = capture_tag[i];
     end

@@ -22,10 +22,10 @@ module iq_queue
   input  logic [7:0]   write_src1_tag,
   input  logic         write_src2_valid,
   input  logic [7:0]   write_src2_tag,
-  input  logic         write_compare_src2,
-  input  logic         write_ready,
-  input  logic [2:0]   write_wake_bus,
-  input  logic [1:0]   write_wake_age,
+  input  logic [3:0]   write_compare_src2,   // one value per load kill case {bus_kill[7], bus_kill[6]}
+  input  logic [3:0]   write_ready,
+  input  logic [11:0]  write_wake_bus,
+  input  logic [7:0]   write_wake_age,
   input  logic         write_pc_valid,
   input  logic [11:0]  write_pc_index,
   input  logic [1:0]   write_counter,
@@ -36,8 +36,12 @@ module iq_queue
   input  logic [7:0]   bus_kill,
   input  logic [23:0]  hist_valid,
   input  logic [191:0] hist_tag,
-  input  logic [7:0]   hist_killed,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]   hist_killed,          // taken as the kill of age 2 one cycle earlier
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         pick_block,
+  input  logic [1:0]   writeback_valid,      // scoreboard sets of the writeback capture registers
+  input  logic [15:0]  writeback_tag,
 
   // GRANT AND BROADCAST
   output logic         grant_valid,
@@ -51,14 +55,17 @@ module iq_queue
   output logic         s2_valid,
   output logic         s2_confirm,
   output logic         s2_broadcast,
-  output logic         s2_wrong_guess,
-  output logic         s2_kill_drop,
   output logic         s2_dst_valid,
   output logic [7:0]   s2_dst_tag,
   output logic         s2_src1_valid,
   output logic [7:0]   s2_src1_tag,
   output logic         s2_src2_valid,
   output logic [7:0]   s2_src2_tag,
+
+  // ENTRY UPDATE
+  output logic         s3_confirm,
+  output logic         s3_wrong_guess,
+  output logic         s3_kill_drop,
   output logic         train_valid,
   output logic [11:0]  train_index,
   output logic [1:0]   train_counter
@@ -67,6 +74,7 @@ module iq_queue
   localparam int WAKE_ENTRIES = ENTRIES - ENTRIES / 4;
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
   localparam bit BROADCAST = latency(QUEUE) == 1;
+  localparam int CASES = 4;
 
   // Fields of one entry as seen by the grant multiplexer
   typedef struct packed {
@@ -98,6 +106,33 @@ module iq_queue
     return j * (j - 1) / 2 + k;
   endfunction
 
+  // Lowest bus of a hit vector
+  function automatic logic [2:0] lowest(input logic [BUSES-1:0] hits);
+    lowest = 3'd0;
+    for (int b = BUSES - 1; b >= 0; b--)
+      if (hits[b])
+        lowest = 3'(b);
+  endfunction
+
+  // LOAD KILL CASES
+  // The kill bits of the load buses follow lsu_cancel late in the cycle. Every result that
+  // depends on them is worked out for the four cases of the two bits, and the kill bits then
+  // only select one case in front of the register.
+  logic [1:0] load_kill;
+
+  assign load_kill = bus_kill[7:6];
+
+  function automatic logic [BUSES-1:0] case_kill(input logic [1:0] kill_case);
+    return {kill_case, bus_kill[5:0]};
+  endfunction
+
+  // A plain two-level multiplexer, so that the kill bits stay its select
+  function automatic logic kill_select(input logic [CASES-1:0] values);
+    if (load_kill[1])
+      return load_kill[0] ? values[3] : values[2];
+    return load_kill[0] ? values[1] : values[0];
+  endfunction
+
   // ENTRY STATE
   logic [ENTRIES-1:0]                       valid;
   logic [ENTRIES-1:0]                       issued;
@@ -117,8 +152,7 @@ module iq_queue
   logic [TAG_W-1:0]         s2_other_tag;
   logic [BUSES-1:0]         s2_other_age2;    // other source on these buses at age 2
   logic                     s2_other_age3;    // other source live at age 3
-  logic                     s2_other_age1;    // other source at age 1, on bus s2_other_bus1
-  logic [2:0]               s2_other_bus1;
+  logic [BUSES-1:0]         s2_other_age1;    // other source on these buses at age 1
   logic                     s2_pc_valid;
   logic [PC_W-1:0]          s2_pc_index;
   logic [COUNTER_W-1:0]     s2_counter;
@@ -128,6 +162,21 @@ module iq_queue
   logic [TAG_W-1:0]         s2_src1_tag_q;
   logic                     s2_src2_valid_q;
   logic [TAG_W-1:0]         s2_src2_tag_q;
+
+  // UPDATE STAGE STATE
+  logic                     s3_valid_q;
+  logic [ENTRIES-1:0]       s3_entry;
+  logic                     s3_confirm_q;
+  logic                     s3_wrong_guess_q;
+  logic                     s3_kill_drop_q;
+  logic                     s3_train_q;
+  logic [PC_W-1:0]          s3_pc_index;
+  logic [COUNTER_W-1:0]     s3_counter;
+  logic [TAG_W-1:0]         s3_other_tag;
+  logic                     s3_other_marked;  // marked in the scoreboard from S+3
+  logic [BUSES-1:0]         s3_other_age2;    // other source on these buses at age 2
+  logic                     s3_other_age1;    // other source at age 1, on bus s3_other_bus1
+  logic [2:0]               s3_other_bus1;
 
   // FREE ENTRIES
   logic [ENTRIES-1:0] first_free;
@@ -172,7 +221,6 @@ module iq_queue
   // WAKEUP
   logic [WAKE_ENTRIES-1:0]      match;
   logic [WAKE_ENTRIES-1:0][2:0] match_bus;
-  logic [WAKE_ENTRIES-1:0]      kill_hit;
 
   // AGE-ORDERED PICK
   logic                            pick_blocked;
@@ -219,21 +267,16 @@ module iq_queue
         else if (k < j && write_entry[k])
           older_pair[pair(j, k)] <= 1'b0;
 
-  // CHECK RESULT
-  logic                 kill_now;
-  logic                 kill_drop;
-  logic                 other_present;
-  logic                 confirm;
-  logic                 wrong_guess;
-  // verilator lint_off UNUSEDSIGNAL
-  bus_match_t           now_match;      // age is known to be 0
-  // verilator lint_on UNUSEDSIGNAL
-  logic                 swap_found;
-  logic [2:0]           swap_bus;
-  logic [1:0]           swap_age;
-  logic [COUNTER_W-1:0] trained_counter;
+  // ENTRY UPDATE SELECTS
+  // The update stage comes from registers, so the release and swap selects are early.
   logic [ENTRIES-1:0]   release_entry;
   logic [ENTRIES-1:0]   swap_entry;
+
+  assign release_entry = s3_entry & {ENTRIES{s3_valid_q}};
+
+  always_comb
+    for (int i = 0; i < ENTRIES; i++)
+      swap_entry[i] = i < WAKE_ENTRIES && release_entry[i] && s3_wrong_guess_q;
 
   // ENTRY STATUS
   always_ff @(posedge clk)
@@ -244,7 +287,7 @@ module iq_queue
       for (int i = 0; i < ENTRIES; i++) begin
         if (write_entry[i])
           valid[i] <= 1'b1;
-        else if (release_entry[i] && confirm)
+        else if (release_entry[i] && s3_confirm_q)
           valid[i] <= 1'b0;
         if (grant[i])
           issued[i] <= 1'b1;
@@ -253,25 +296,95 @@ module iq_queue
       end
     end
 
-  // A swap takes its readiness from the new compared source alone, ahead of any match or kill.
-  // The swap select comes from the late check result, so it is applied last.
+  // READINESS OF THE NEW COMPARED SOURCE
+  // A wrong guess at S+2 means the source was neither marked nor live at ages 2 and 3 there.
+  // In S+3 its age-3 slot is therefore dead and older broadcasts are in the scoreboard, so
+  // the live matches are at ages 2, 1 and 0, and the scoreboard adds only the writeback tags
+  // captured in S+2. A dispatch clear of the tag cannot meet a waiting consumer.
+  logic [BUSES-1:0]            now_hits;
+  logic                        now_found;
+  logic [2:0]                  swap_bus;
+  logic [CASES-1:0]            swap_ready_case;
+  logic [CASES-1:0][1:0]       swap_age_case;
+  logic [1:0]                  swap_age;
+
+  always_comb
+    for (int b = 0; b < BUSES; b++)
+      now_hits[b] = bus_valid[b] && bus_tag[b*TAG_W +: TAG_W] == s3_other_tag;
+
+  assign now_found = |now_hits;
+  assign swap_bus = s3_other_age1 ? s3_other_bus1 : lowest(now_hits);
+
+  always_comb
+    for (int c = 0; c < CASES; c++) begin
+      logic age2_live;
+      age2_live = |(s3_other_age2 & ~case_kill(2'(c)));
+      swap_ready_case[c] = s3_other_marked || age2_live || s3_other_age1 || now_found;
+      if (age2_live)
+        swap_age_case[c] = AGE_SETTLED;
+      else if (s3_other_age1)
+        swap_age_case[c] = 2'd2;
+      else if (now_found)
+        swap_age_case[c] = 2'd1;
+      else
+        swap_age_case[c] = AGE_SETTLED;
+    end
+
+  assign swap_age[0] = kill_select({swap_age_case[3][0], swap_age_case[2][0], swap_age_case[1][0], swap_age_case[0][0]});
+  assign swap_age[1] = kill_select({swap_age_case[3][1], swap_age_case[2][1], swap_age_case[1][1], swap_age_case[0][1]});
+
+  // WRITE CASE SELECT
+  logic       write_compare_now;
+  logic [2:0] write_wake_bus_now;
+  logic [1:0] write_wake_age_now;
+
+  assign write_compare_now = kill_select(write_compare_src2);
+
+  always_comb begin
+    for (int j = 0; j < 3; j++)
+      write_wake_bus_now[j] = kill_select({write_wake_bus[9+j], write_wake_bus[6+j], write_wake_bus[3+j], write_wake_bus[j]});
+    for (int j = 0; j < 2; j++)
+      write_wake_age_now[j] = kill_select({write_wake_age[6+j], write_wake_age[4+j], write_wake_age[2+j], write_wake_age[j]});
+  end
+
+  // READY BIT
+  // Each case of the load kills gets its own next ready value, and the kill bits pick one
+  // as the last gate. A swap takes its readiness from the new compared source alone, ahead
+  // of any match or kill.
+  logic [WAKE_ENTRIES-1:0][CASES-1:0] ready_case;
+
+  always_comb
+    for (int i = 0; i < WAKE_ENTRIES; i++) begin
+      logic [BUSES-1:0] wake_select;
+      wake_select = BUSES'(1) << wake_bus[i];
+      for (int c = 0; c < CASES; c++)
+        if (swap_entry[i])
+          ready_case[i][c] = swap_ready_case[c];
+        else if (write_entry[i])
+          ready_case[i][c] = write_ready[c];
+        else if (match[i])
+          ready_case[i][c] = 1'b1;
+        else
+          ready_case[i][c] = ready[i] && !(wake_age[i] == 2'd2 && |(wake_select & case_kill(2'(c))));
+    end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < WAKE_ENTRIES; i++)
+      ready[i] <= kill_select(ready_case[i]);
+
+  // WAKE BUS AND AGE
   always_ff @(posedge clk)
     for (int i = 0; i < WAKE_ENTRIES; i++)
       if (swap_entry[i]) begin
-        ready[i] <= swap_found;
         wake_bus[i] <= swap_bus;
         wake_age[i] <= swap_age;
       end else if (write_entry[i]) begin
-        ready[i] <= write_ready;
-        wake_bus[i] <= write_wake_bus;
-        wake_age[i] <= next_age(write_wake_age);
+        wake_bus[i] <= write_wake_bus_now;
+        wake_age[i] <= next_age(write_wake_age_now);
       end else if (match[i]) begin
-        ready[i] <= 1'b1;
         wake_bus[i] <= match_bus[i];
         wake_age[i] <= 2'd1;
       end else begin
-        if (kill_hit[i])
-          ready[i] <= 1'b0;
         wake_age[i] <= next_age(wake_age[i]);
       end
 
@@ -326,11 +439,11 @@ module iq_queue
 
       always_ff @(posedge swap_clk)
         if (write_entry[i]) begin
-          swap_q <= write_compare_src2;
+          swap_q <= write_compare_now;
           counter_q <= write_counter;
         end else begin
           swap_q <= !swap_q;
-          counter_q <= trained_counter;
+          counter_q <= s3_counter;
         end
 
       // Comparator on the compared source
@@ -343,17 +456,7 @@ module iq_queue
         for (int b = 0; b < BUSES; b++)
           bus_hit[b] = bus_valid[b] && bus_tag[b*TAG_W +: TAG_W] == compare_tag;
         match[i] = compare_valid && |bus_hit;
-        match_bus[i] = '0;
-        for (int b = BUSES - 1; b >= 0; b--)
-          if (bus_hit[b])
-            match_bus[i] = 3'(b);
-      end
-
-      // The kill bits of the load buses arrive late, so they meet an early decode of the wake bus.
-      always_comb begin
-        logic [BUSES-1:0] wake_select;
-        wake_select = BUSES'(1) << wake_bus[i];
-        kill_hit[i] = ready[i] && wake_age[i] == 2'd2 && |(wake_select & bus_kill);
+        match_bus[i] = lowest(bus_hit);
       end
 
       // Fields in the order of entry_view_t
@@ -398,7 +501,7 @@ module iq_queue
   logic              copy_other_valid;
   logic [TAG_W-1:0]  copy_other_tag;
   logic [BUSES-1:0]  copy_wake_select;
-  logic              copy_kill;
+  logic [CASES-1:0]  copy_killed_case;
 
   always_comb begin
     selected = '0;
@@ -421,25 +524,32 @@ module iq_queue
   assign copy_other_valid = copy.swap ? copy.src1_valid : copy.src2_valid;
   assign copy_other_tag = copy.swap ? copy.src1_tag : copy.src2_tag;
   assign copy_wake_select = BUSES'(1) << copy.wake_bus;
-  assign copy_kill = copy.wake_age == 2'd2 && |(copy_wake_select & bus_kill);
+
+  // A copy that was requesting in S and has lost its ready bit was killed in S.
+  always_comb
+    for (int c = 0; c < CASES; c++)
+      copy_killed_case[c] = !copy.ready || (copy.wake_age == 2'd2 && |(copy_wake_select & case_kill(2'(c))));
 
   // EARLY LOOKUP OF THE OTHER SOURCE
   // The history moves one age per cycle, so the ages 1 to 3 seen by the check stage are looked up
   // here at ages 0 to 2, and the kill recorded at age 3 is the kill of age 2 in this cycle. This
   // leaves only the kill bits of the check cycle, which carry the late load cancel, in front of the
   // check result.
+  logic [BUSES-1:0] early_age1;
   logic [BUSES-1:0] early_age2;
-  // verilator lint_off UNUSEDSIGNAL
-  bus_match_t       early_age1_match;   // age is known to be 0
-  bus_match_t       early_age3_match;   // only its presence is needed
-  // verilator lint_on UNUSEDSIGNAL
+  logic [BUSES-1:0] early_age3;
+  logic [CASES-1:0] early_age3_case;
 
   always_comb
-    for (int b = 0; b < BUSES; b++)
+    for (int b = 0; b < BUSES; b++) begin
+      early_age1[b] = bus_valid[b] && bus_tag[b*TAG_W +: TAG_W] == copy_other_tag;
       early_age2[b] = hist_valid[b*HISTORY] && hist_tag[b*HISTORY*TAG_W +: TAG_W] == copy_other_tag;
+      early_age3[b] = hist_valid[b*HISTORY+1] && hist_tag[(b*HISTORY+1)*TAG_W +: TAG_W] == copy_other_tag;
+    end
 
-  assign early_age1_match = bus_lookup(copy_other_tag, 4'b0001, bus_valid, bus_tag, bus_kill, hist_valid, hist_tag, hist_killed);
-  assign early_age3_match = bus_lookup(copy_other_tag, 4'b0100, bus_valid, bus_tag, bus_kill, hist_valid, hist_tag, hist_killed);
+  always_comb
+    for (int c = 0; c < CASES; c++)
+      early_age3_case[c] = |(early_age3 & ~case_kill(2'(c)));
 
   // COPY REGISTER
   always_ff @(posedge clk)
@@ -448,18 +558,16 @@ module iq_queue
     else
       s2_valid_q <= grant_valid;
 
-  // A copy that was requesting in S and has lost its ready bit was killed in S.
   always_ff @(posedge clk) begin
     s2_entry <= grant_q;
-    s2_killed <= !copy.ready || copy_kill;
+    s2_killed <= kill_select(copy_killed_case);
     s2_kill_select <= copy.wake_age == 2'd1 ? copy_wake_select : '0;
     s2_swap <= copy.swap;
     s2_other_valid <= copy_other_valid;
     s2_other_tag <= copy_other_tag;
+    s2_other_age1 <= early_age1;
     s2_other_age2 <= early_age2;
-    s2_other_age3 <= early_age3_match.found;
-    s2_other_age1 <= early_age1_match.found;
-    s2_other_bus1 <= early_age1_match.bus;
+    s2_other_age3 <= kill_select(early_age3_case);
     s2_pc_valid <= copy.pc_valid;
     s2_pc_index <= copy.pc_index;
     s2_counter <= copy.counter;
@@ -472,26 +580,34 @@ module iq_queue
   end
 
   // CHECK STAGE
-  assign kill_now = |(s2_kill_select & bus_kill);
-  assign kill_drop = s2_killed || kill_now;
-  assign check_tag = s2_other_tag;
-  assign other_present = !s2_other_valid || check_marked || s2_other_age3 || |(s2_other_age2 & ~bus_kill);
-  assign confirm = !kill_drop && other_present;
-  assign wrong_guess = !other_present;
+  logic [CASES-1:0]     confirm_case;
+  logic [CASES-1:0]     wrong_guess_case;
+  logic [CASES-1:0]     kill_drop_case;
+  logic [CASES-1:0]     train_case;
+  logic                 confirm;
+  logic                 wrong_guess;
+  logic                 kill_drop;
+  logic [COUNTER_W-1:0] trained_counter;
+  logic [BUSES-1:0]     s2_now_hits;
+  logic                 s2_writeback_hit;
 
-  // Readiness of the new compared source. A wrong guess means the source is neither marked nor
-  // live at ages 2 and 3, so the oldest live match is at age 1 or else on the current buses.
-  assign now_match = bus_lookup(s2_other_tag, 4'b0001, bus_valid, bus_tag, bus_kill, hist_valid, hist_tag, hist_killed);
-  assign swap_found = s2_other_age1 || now_match.found;
-  assign swap_bus = s2_other_age1 ? s2_other_bus1 : now_match.bus;
+  assign check_tag = s2_other_tag;
 
   always_comb
-    if (s2_other_age1)
-      swap_age = 2'd2;
-    else if (now_match.found)
-      swap_age = 2'd1;
-    else
-      swap_age = AGE_SETTLED;
+    for (int c = 0; c < CASES; c++) begin
+      logic dropped;
+      logic present;
+      dropped = s2_killed || |(s2_kill_select & case_kill(2'(c)));
+      present = !s2_other_valid || check_marked || s2_other_age3 || |(s2_other_age2 & ~case_kill(2'(c)));
+      confirm_case[c] = s2_valid_q && !dropped && present;
+      wrong_guess_case[c] = s2_valid_q && !present;
+      kill_drop_case[c] = s2_valid_q && dropped && present;
+      train_case[c] = s2_valid_q && !present && s2_pc_valid;
+    end
+
+  assign confirm = kill_select(confirm_case);
+  assign wrong_guess = kill_select(wrong_guess_case);
+  assign kill_drop = kill_select(kill_drop_case);
 
   always_comb
     if (!s2_swap)
@@ -499,27 +615,60 @@ module iq_queue
     else
       trained_counter = s2_counter == 2'd0 ? 2'd0 : s2_counter - 2'd1;
 
-  assign release_entry = s2_entry & {ENTRIES{s2_valid_q}};
-
+  // Buses of S+2 become age 1 of the update stage, and the writeback captures of S+2 are its
+  // new scoreboard marks.
   always_comb
-    for (int i = 0; i < ENTRIES; i++)
-      swap_entry[i] = i < WAKE_ENTRIES && release_entry[i] && wrong_guess;
+    for (int b = 0; b < BUSES; b++)
+      s2_now_hits[b] = bus_valid[b] && bus_tag[b*TAG_W +: TAG_W] == s2_other_tag;
+
+  assign s2_writeback_hit = (writeback_valid[0] && writeback_tag[7:0] == s2_other_tag)
+                         || (writeback_valid[1] && writeback_tag[15:8] == s2_other_tag);
 
   // CHECK OUTPUTS
   assign s2_valid = s2_valid_q;
-  assign s2_confirm = s2_valid_q && confirm;
+  assign s2_confirm = confirm;
   assign s2_broadcast = s2_valid_q && BROADCAST && s2_dst_valid_q;
-  assign s2_wrong_guess = s2_valid_q && wrong_guess;
-  assign s2_kill_drop = s2_valid_q && kill_drop && other_present;
   assign s2_dst_valid = s2_dst_valid_q;
   assign s2_dst_tag = s2_dst_tag_q;
   assign s2_src1_valid = s2_src1_valid_q;
   assign s2_src1_tag = s2_src1_tag_q;
   assign s2_src2_valid = s2_src2_valid_q;
   assign s2_src2_tag = s2_src2_tag_q;
-  assign train_valid = s2_valid_q && wrong_guess && s2_pc_valid;
-  assign train_index = s2_pc_index;
-  assign train_counter = trained_counter;
+
+  // UPDATE STAGE REGISTER
+  always_ff @(posedge clk)
+    if (clk_reset) begin
+      s3_valid_q <= 1'b0;
+      s3_confirm_q <= 1'b0;
+      s3_wrong_guess_q <= 1'b0;
+      s3_kill_drop_q <= 1'b0;
+      s3_train_q <= 1'b0;
+    end else begin
+      s3_valid_q <= s2_valid_q;
+      s3_confirm_q <= confirm;
+      s3_wrong_guess_q <= wrong_guess;
+      s3_kill_drop_q <= kill_drop;
+      s3_train_q <= kill_select(train_case);
+    end
+
+  always_ff @(posedge clk) begin
+    s3_entry <= s2_entry;
+    s3_pc_index <= s2_pc_index;
+    s3_counter <= trained_counter;
+    s3_other_tag <= s2_other_tag;
+    s3_other_marked <= check_marked || s2_writeback_hit;
+    s3_other_age2 <= s2_other_age1;
+    s3_other_age1 <= |s2_now_hits;
+    s3_other_bus1 <= lowest(s2_now_hits);
+  end
+
+  // UPDATE OUTPUTS
+  assign s3_confirm = s3_confirm_q;
+  assign s3_wrong_guess = s3_wrong_guess_q;
+  assign s3_kill_drop = s3_kill_drop_q;
+  assign train_valid = s3_train_q;
+  assign train_index = s3_pc_index;
+  assign train_counter = s3_counter;
 
   // ASSERTIONS
   always_ff @(posedge clk)

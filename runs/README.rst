@@ -1,0 +1,35 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) in mode ``func`` unless a column says otherwise. The figures come
+from the flow's own reports of the named run, read after the stage in the
+second column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - ENTRIES
+     - cells
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS FF (ps)
+     - overflow
+     - DRC
+     - std cell area (um2)
+     - record
+   * - first-placement
+     - 6eeb727 (RTL of 0f461a9)
+     - global placement
+     - 16
+     - 79,045 after synthesis
+     - -532.1
+     - -546.8
+     - -4.8
+     - 0.139 (placer)
+     - not routed
+     - 10,427
+     - first_placement.rst

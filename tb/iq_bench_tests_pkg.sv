@@ -1,0 +1,1245 @@
+package iq_bench_tests_pkg;
+  import iq_tb_types_pkg::*;
+  import iq_bench_pkg::*;
+
+  function automatic bit [31:0] id_value();
+    return {16'h4951, 8'(entries), 8'h01};
+  endfunction
+
+  class bench_tests extends bench_env;
+    virtual iq_bench_if bench;
+    string test_name;
+
+    function new(bit [63:0] seed, virtual iq_bench_if bench_port, string name);
+      super.new(seed);
+      bench = bench_port;
+      test_name = name;
+    endfunction
+
+    task finish_run();
+      if (error_count == 0 && model.assertion_count() == 0)
+        $display("BENCH PASS");
+      else begin
+        mismatch_summary();
+        $display("BENCH FAIL %0d errors (%0d output mismatches), test %s, cycle %0d", error_count, mismatches, test_name, cycle);
+      end
+      $finish;
+    endtask
+
+    // ONE CLOCK CYCLE
+    // Inputs are set and outputs read at the falling edge of clk. aclk does
+    // not move at a falling clk edge, so its level there tells whether the
+    // rising edge before was also an aclk edge.
+    task tick();
+      bench.drive = next_inputs();
+      @(posedge bench.clk);
+      @(negedge bench.clk);
+      if (edge_done(bench.got, bench.aclk))
+        finish_run();
+    endtask
+
+    task ticks(int count);
+      for (int i = 0; i < count; i++)
+        tick();
+    endtask
+
+    task wait_cycle(int target);
+      while (cycle < target)
+        tick();
+    endtask
+
+    task wait_left(bench_op op, int limit = 1500);
+      int start = cycle;
+      while (op.leave_cycle < 0) begin
+        tick();
+        if (cycle - start > limit) begin
+          fail($sformatf("%s did not leave within %0d cycles", op.name(), limit));
+          return;
+        end
+      end
+    endtask
+
+    task wait_axi(axi_request request, int limit = 1000);
+      int start = cycle;
+      while (!request.done) begin
+        tick();
+        if (cycle - start > limit) begin
+          fail($sformatf("AXI %s of %h did not finish", request.write ? "write" : "read", request.address));
+          return;
+        end
+      end
+    endtask
+
+    // Wait until every group has been written into the queues
+    task settle(int extra = 3);
+      int start = cycle;
+      while (!rename.idle() && cycle - start < 1000)
+        tick();
+      ticks(extra);
+    endtask
+
+    task drain(int limit = 3000);
+      int start = cycle;
+      stop_random();
+      while (!(rename.idle() && lsu.idle() && ports.outstanding == 0 && master.idle())) begin
+        tick();
+        if (cycle - start > limit) begin
+          fail($sformatf("drain did not finish in %0d cycles (%0d ops in flight)", limit, ports.outstanding));
+          ports.final_check();
+          return;
+        end
+      end
+      ticks(4);
+    endtask
+
+    // OPERATIONS AND GROUPS
+    function bench_op op_on(int queue, bit dst = 1'b1, string label = "");
+      bench_op op = new(queue, dst);
+      op.label = label;
+      return op;
+    endfunction
+
+    function bench_op ready_op(int queue, string label = "");
+      bench_op op = op_on(queue, 1'b1, label);
+      op.ready_source(0);
+      return op;
+    endfunction
+
+    function bench_op missed_load(int queue, string label = "");
+      bench_op op = op_on(queue, 1'b1, label);
+      op.cancel_choice = 1;
+      op.writeback_hold = 1'b1;
+      return op;
+    endfunction
+
+    function void send_at(int not_before, bench_op a, bench_op b = null, bench_op c = null,
+                                    bench_op d = null, bench_op e = null, bench_op f = null);
+      bench_group g = new();
+      bench_op list [6];
+      int next = 0;
+      list[0] = a;
+      list[1] = b;
+      list[2] = c;
+      list[3] = d;
+      list[4] = e;
+      list[5] = f;
+      g.not_before = not_before;
+      foreach (list[i]) begin
+        int s;
+        if (list[i] == null)
+          continue;
+        s = list[i].slot;
+        if (s < 0) begin
+          while (g.slot_op[next] != null)
+            next++;
+          s = next;
+        end
+        g.slot_op[s] = list[i];
+        g.pc_valid[s] = list[i].pc_valid;
+        g.pc_index[s] = list[i].pc_index;
+      end
+      rename.pending.push_back(g);
+    endfunction
+
+    function void send(bench_op a, bench_op b = null, bench_op c = null,
+                                 bench_op d = null, bench_op e = null, bench_op f = null);
+      send_at(0, a, b, c, d, e, f);
+    endfunction
+
+    // A missed load with nothing else in flight: it leaves, its cancel passes,
+    // and its writeback waits for free_writeback().
+    task park_load(bench_op load);
+      send(load);
+      wait_left(load);
+      wait_cycle(load.cancel_cycle + 1);
+    endtask
+
+    task park_loads(bench_op first, bench_op second);
+      send(first, second);
+      wait_left(first);
+      wait_left(second);
+      wait_cycle((first.cancel_cycle > second.cancel_cycle ? first.cancel_cycle : second.cancel_cycle) + 1);
+    endtask
+
+    // RESETS
+    task power_on();
+      rst_level = 1'b0;
+      aresetn_level = 1'b0;
+      ticks(8);
+      aresetn_level = 1'b1;
+      ticks(122);
+      rst_level = 1'b1;
+      ticks(8);
+      if (model.size == 0) begin
+        bit [31:0] id;
+        bit [1:0] resp;
+        axi_read(12'h000, id, resp);
+        if (id[31:16] != 16'h4951 || id[7:0] != 8'h01 || resp != RESP_OKAY)
+          fail($sformatf("ID register reads %h/%0d", id, resp));
+        choose_size(int'(id[15:8]));
+      end
+    endtask
+
+    task clk_reset(int length);
+      rst_level = 1'b0;
+      ticks(length);
+      rst_level = 1'b1;
+    endtask
+
+    // aresetn changes only after an aclk edge
+    task aclk_reset(int aclk_cycles);
+      while (!last_edge_aclk)
+        tick();
+      aresetn_level = 1'b0;
+      ticks(2 * aclk_cycles);
+      aresetn_level = 1'b1;
+    endtask
+
+    // Tick until the next clk edge is (or is not) also an aclk edge
+    task align(bit next_is_aclk);
+      while (last_edge_aclk == next_is_aclk)
+        tick();
+    endtask
+
+    // AXI HELPERS
+    task axi_read(bit [11:0] address, output bit [31:0] data, output bit [1:0] response);
+      axi_request r = new(1'b0, address);
+      master.push(r);
+      wait_axi(r);
+      data = r.read_data;
+      response = r.response;
+    endtask
+
+    task axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, output bit [1:0] response);
+      axi_request r = new(1'b1, address, data, strobe);
+      master.push(r);
+      wait_axi(r);
+      response = r.response;
+    endtask
+
+    task expect_read(bit [11:0] address, bit [31:0] value, bit [1:0] response);
+      bit [31:0] data;
+      bit [1:0] resp;
+      axi_read(address, data, resp);
+      if (resp != response || data != value)
+        fail($sformatf("AXI read of %h gave %h/%0d, expected %h/%0d", address, data, resp, value, response));
+    endtask
+
+    task expect_write(bit [11:0] address, bit [31:0] value, bit [3:0] strobe, bit [1:0] response);
+      bit [1:0] resp;
+      axi_write(address, value, strobe, resp);
+      if (resp != response)
+        fail($sformatf("AXI write of %h gave response %0d, expected %0d", address, resp, response));
+    endtask
+
+    // Counters are compared with the model through rdata
+    task read_counters();
+      bit [31:0] data;
+      bit [1:0] resp;
+      for (int n = 0; n < 16; n++) begin
+        axi_read(12'h100 + 12'(8 * n), data, resp);
+        axi_read(12'h104 + 12'(8 * n), data, resp);
+      end
+    endtask
+
+    // WORKLOAD
+    function void sustained_group(int index);
+      bench_op ops [6];
+      int skip_a = index % 8;
+      int skip_b = (index + 4) % 8;
+      int s = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (q == skip_a || q == skip_b)
+          continue;
+        ops[s] = op_on(q, rng.chance(90));
+        if (rng.chance(60))
+          ops[s].ready_source(0);
+        if (rng.chance(60))
+          ops[s].ready_source(1);
+        if (rng.chance(50))
+          ops[s].predict(rng.bits(12));
+        s++;
+      end
+      send(ops[0], ops[1], ops[2], ops[3], ops[4], ops[5]);
+    endfunction
+
+    // One group of ready operations to the queues with the most credit left
+    // after the groups already waiting
+    function void top_up(int not_before);
+      int left [QUEUES];
+      bench_op ops [6];
+      int n = 0;
+      foreach (left[q])
+        left[q] = rename.credits[q];
+      foreach (rename.pending[i])
+        foreach (rename.pending[i].slot_op[s])
+          if (rename.pending[i].slot_op[s] != null)
+            left[rename.pending[i].slot_op[s].queue]--;
+      foreach (ops[j])
+        ops[j] = null;
+      for (int k = 0; k < QUEUES && n < 6; k++) begin
+        int q = (cycle + k) % QUEUES;
+        if (left[q] > 0) begin
+          ops[n] = ready_op(q, "top-up");
+          n++;
+        end
+      end
+      if (n > 0)
+        send_at(not_before, ops[0], ops[1], ops[2], ops[3], ops[4], ops[5]);
+    endfunction
+
+    task run_workload();
+      int group_index = 0;
+      int window_start;
+      int window_ops;
+      real dispatch_rate;
+      real issue_rate;
+      int best_window;
+      int gap;
+      int latency;
+      int release_cycle;
+      bench_op load;
+      bench_op chain [$];
+      bench_op batch [6];
+
+      power_on();
+
+      // SUSTAINED DISPATCH
+      window_start = -1;
+      window_ops = 0;
+      for (int i = 0; i < 1060; i++) begin
+        while (rename.pending.size() < 2)
+          sustained_group(group_index++);
+        if (i == 40) begin
+          window_start = cycle;
+          window_ops = dispatched_total;
+        end
+        tick();
+      end
+      window_ops = dispatched_total - window_ops;
+      dispatch_rate = real'(window_ops) / real'(cycle - window_start);
+      drain();
+
+      // BURST RELEASED BY ONE WRITEBACK
+      // Every wakeup entry waits on one missed load. The writeback also
+      // makes queue 6 skip its first pick, so the other queues are topped up
+      // with ready work through the credits that come back.
+      load = missed_load(6, "burst load");
+      park_load(load);
+      for (int k = 0; k < wake_entries * 8 / 6; k++) begin
+        for (int j = 0; j < 6; j++) begin
+          batch[j] = op_on((k * 6 + j) % 8);
+          batch[j].depend(1, load);
+        end
+        send(batch[0], batch[1], batch[2], batch[3], batch[4], batch[5]);
+      end
+      settle(4);
+      release_cycle = cycle + 2;
+      lsu.free_writeback(load, release_cycle);
+      while (cycle < release_cycle + 12) begin
+        if (rename.pending.size() < 2)
+          top_up(release_cycle);
+        tick();
+      end
+      drain();
+      best_window = 0;
+      for (int start = release_cycle; start < release_cycle + 30; start++) begin
+        int sum = 0;
+        for (int c = start; c < start + 12; c++)
+          if (issues_at.exists(c))
+            sum += issues_at[c];
+        if (sum > best_window)
+          best_window = sum;
+      end
+      issue_rate = real'(best_window) / 12.0;
+
+      // DEPENDENT CHAIN
+      for (int g = 0; g < 4; g++) begin
+        for (int k = 0; k < 5; k++) begin
+          batch[k] = op_on(k, 1'b1, "chain");
+          if (chain.size() == 0)
+            batch[k].ready_source(0);
+          else
+            batch[k].depend(1, chain[chain.size() - 1]);
+          chain.push_back(batch[k]);
+        end
+        send(batch[0], batch[1], batch[2], batch[3], batch[4]);
+      end
+      drain();
+      gap = 0;
+      for (int k = 1; k < chain.size(); k++)
+        if (chain[k].leave_cycle - chain[k-1].leave_cycle > gap)
+          gap = chain[k].leave_cycle - chain[k-1].leave_cycle;
+
+      // DISPATCH TO ISSUE
+      latency = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        bench_op op = ready_op(q, "latency");
+        send(op);
+        wait_left(op);
+        if (op.leave_cycle - op.dispatch_cycle > latency)
+          latency = op.leave_cycle - op.dispatch_cycle;
+        ticks(4);
+      end
+      for (int j = 0; j < 6; j++)
+        batch[j] = ready_op(j + 1, "latency");
+      send(batch[0], batch[1], batch[2], batch[3], batch[4], batch[5]);
+      drain();
+      for (int j = 0; j < 6; j++)
+        if (batch[j].leave_cycle - batch[j].dispatch_cycle > latency)
+          latency = batch[j].leave_cycle - batch[j].dispatch_cycle;
+
+      read_counters();
+      drain();
+      ports.final_check();
+      $display("FIGURE dispatch_per_cycle %0.3f", dispatch_rate);
+      $display("FIGURE issue_per_cycle %0.3f", issue_rate);
+      $display("FIGURE dependent_issue_gap_cycles %0d", gap);
+      $display("FIGURE dispatch_to_issue_cycles %0d", latency);
+    endtask
+
+    // RANDOM TRAFFIC
+    task run_random(int length, bit heavy);
+      power_on();
+      rename.random_traffic = 1'b1;
+      rename.group_percent = heavy ? 80 : 60;
+      rename.depend_percent = heavy ? 70 : 55;
+      lsu.cancel_percent = heavy ? 55 : 25;
+      lsu.delay_max = heavy ? 20 : 8;
+      lsu.burst_percent = heavy ? 50 : 5;
+      lsu.store_cancel_percent = heavy ? 20 : 5;
+      random_axi = 1'b1;
+      random_axi_percent = 20;
+      for (int phase = 0; phase < 4; phase++) begin
+        rename.slot_percent = phase == 2 ? 95 : 70;
+        rename.same_queue_percent = phase == 1 ? 50 : 15;
+        ticks(length / 4);
+      end
+      drain();
+      read_counters();
+      drain();
+      ports.final_check();
+    endtask
+
+    // WAKEUP CASES
+    // The other source of C is produced by B, picked d cycles after C (a
+    // single-cycle B) or with its load wakeup d cycles after C's select.
+    task other_source_case(bit load_b, int d);
+      bench_op la = missed_load(6, "LA");
+      bench_op lb = missed_load(7, "LB");
+      bench_op a = op_on(0, 1'b1, "A");
+      bench_op b = op_on(load_b ? 6 : 1, 1'b1, "B");
+      bench_op c = op_on(2, 1'b1, "C");
+      int wa;
+      park_loads(la, lb);
+      a.depend(1, la);
+      b.depend(1, lb);
+      c.depend(0, b);
+      c.depend(1, a);
+      send(a, b, c);
+      settle();
+      wa = cycle + 6;
+      lsu.free_writeback(la, wa);
+      lsu.free_writeback(lb, load_b ? wa + d - 3 : wa + 1 + d);
+      wait_left(c);
+      wait_left(b);
+      $display("other source case load %0d d %0d: wb A %0d B %0d, A left %0d, B left %0d, C left %0d", load_b, d, la.writeback_cycle, lb.writeback_cycle, a.leave_cycle, b.leave_cycle, c.leave_cycle);
+      drain();
+    endtask
+
+    // Y compares load L and loses the pick to k older consumers of L
+    task cancel_in_select_case(int k);
+      bench_op l = missed_load(6, "L");
+      bench_op older [3];
+      bench_op y = op_on(2, 1'b1, "Y");
+      send(l);
+      for (int i = 0; i < 3; i++) begin
+        older[i] = null;
+        if (i < k) begin
+          older[i] = op_on(2, 1'b1, "older");
+          older[i].depend(1, l);
+        end
+      end
+      y.depend(1, l);
+      send(older[0], older[1], older[2], y);
+      wait_left(l);
+      lsu.free_writeback(l, l.leave_cycle + 12);
+      wait_left(y);
+      $display("cancel in select case %0d: L left %0d cancel %0d, Y left %0d", k, l.leave_cycle, l.cancel_cycle, y.leave_cycle);
+      drain();
+    endtask
+
+    // X is written m cycles after load L leaves, so m = 2 writes it in the
+    // cycle of L's cancel
+    task cancel_in_write_case(int m);
+      bench_op l = missed_load(6, "L");
+      bench_op x = op_on(3, 1'b1, "X");
+      send(l);
+      wait_left(l);
+      x.depend(1, l);
+      send_at(l.leave_cycle + m, x);
+      lsu.free_writeback(l, l.leave_cycle + 14);
+      wait_left(x);
+      $display("cancel in write case %0d: L left %0d cancel %0d, X written %0d, left %0d", m, l.leave_cycle, l.cancel_cycle, x.dispatch_cycle + 1, x.leave_cycle);
+      drain();
+    endtask
+
+    // Z compares load L and guesses wrong in the cycle of L's cancel, while
+    // its other source P is broadcast around that swap
+    task cancel_in_swap_case(int offset);
+      bench_op l2 = missed_load(7, "L2");
+      bench_op l = missed_load(6, "L");
+      bench_op p = op_on(1, 1'b1, "P");
+      bench_op z = op_on(2, 1'b1, "Z");
+      park_load(l2);
+      send(l);
+      p.depend(1, l2);
+      z.depend(0, p);
+      z.depend(1, l);
+      send(p, z);
+      while (l.dispatch_cycle < 0)
+        tick();
+      lsu.free_writeback(l2, l.dispatch_cycle + 5 + offset);
+      wait_left(l);
+      lsu.free_writeback(l, l.leave_cycle + 16);
+      wait_left(z);
+      wait_left(p);
+      $display("cancel in swap case %0d: L left %0d cancel %0d, P left %0d, Z left %0d", offset, l.leave_cycle, l.cancel_cycle, p.leave_cycle, z.leave_cycle);
+      drain();
+    endtask
+
+    // P0 guesses wrong, and its kill ripples down four dependents
+    task kill_ripple_case(int late);
+      bench_op lx = missed_load(6, "LX");
+      bench_op ly = missed_load(7, "LY");
+      bench_op chain [5];
+      int wy;
+      park_loads(lx, ly);
+      for (int k = 0; k < 5; k++) begin
+        chain[k] = op_on(k, 1'b1, "ripple");
+        if (k == 0) begin
+          chain[k].depend(0, lx);
+          chain[k].depend(1, ly);
+        end
+        else
+          chain[k].depend(1, chain[k-1]);
+      end
+      send(chain[0], chain[1], chain[2], chain[3], chain[4]);
+      settle();
+      wy = cycle + 2;
+      lsu.free_writeback(ly, wy);
+      lsu.free_writeback(lx, wy + late);
+      wait_left(chain[4]);
+      $display("kill ripple case %0d: writebacks %0d %0d, chain left %0d %0d %0d %0d %0d", late, ly.writeback_cycle, lx.writeback_cycle,
+               chain[0].leave_cycle, chain[1].leave_cycle, chain[2].leave_cycle, chain[3].leave_cycle, chain[4].leave_cycle);
+      drain();
+    endtask
+
+    task run_wakeup_cases();
+      power_on();
+      for (int kind = 0; kind < 2; kind++)
+        for (int d = -3; d <= 3; d++)
+          other_source_case(kind[0], d);
+      for (int k = 0; k < 4; k++)
+        cancel_in_select_case(k);
+      for (int m = 1; m <= 5; m++)
+        cancel_in_write_case(m);
+      for (int offset = -3; offset <= 2; offset++)
+        cancel_in_swap_case(offset);
+      kill_ripple_case(6);
+      kill_ripple_case(3);
+      drain();
+      read_counters();
+      drain();
+      ports.final_check();
+    endtask
+
+    // DISPATCH CASES
+    task slot_pair_groups();
+      int rotation = 0;
+      for (int i = 0; i < SLOTS - 1; i++)
+        for (int j = i + 1; j < SLOTS; j++) begin
+          bench_op ops [6];
+          for (int s = 0; s < SLOTS; s++) begin
+            ops[s] = op_on((s + rotation) % 8);
+            ops[s].slot = s;
+            if (s != j)
+              ops[s].ready_source(rng.below(2));
+          end
+          ops[j].depend((i + j) % 2, ops[i]);
+          if (rng.chance(50))
+            ops[j].ready_source(1 - (i + j) % 2);
+          if (ops[i].queue >= 6)
+            ops[i].cancel_choice = (i + j) % 3 == 0;
+          send(ops[0], ops[1], ops[2], ops[3], ops[4], ops[5]);
+          rotation++;
+        end
+      drain();
+
+      // both sources from older slots of the group
+      for (int k = 0; k < 6; k++) begin
+        bench_op ops [6];
+        for (int s = 0; s < SLOTS; s++) begin
+          ops[s] = op_on((s + k) % 8);
+          if (s < 2)
+            ops[s].ready_source(0);
+        end
+        ops[5].depend(0, ops[k % 3]);
+        ops[5].depend(1, ops[3 + k % 2]);
+        ops[3].depend(1, ops[0]);
+        ops[4].depend(0, ops[1]);
+        send(ops[0], ops[1], ops[2], ops[3], ops[4], ops[5]);
+      end
+      drain();
+    endtask
+
+    task same_queue_groups();
+      int layouts [4][6] = '{'{3, 1, 3, 5, 3, 0}, '{2, 2, 2, 2, 2, 2}, '{6, 6, 7, 7, 0, 6}, '{4, 0, 1, 2, 3, 4}};
+      for (int k = 0; k < 4; k++) begin
+        bench_op ops [6];
+        for (int s = 0; s < SLOTS; s++) begin
+          ops[s] = op_on(layouts[k][s]);
+          if (s > 0 && rng.chance(50))
+            ops[s].depend(rng.below(2), ops[rng.below(s)]);
+          else
+            ops[s].ready_source(0);
+        end
+        send(ops[0], ops[1], ops[2], ops[3], ops[4], ops[5]);
+      end
+      drain();
+    endtask
+
+    // Consumers of a parked load fill the wakeup entries of a queue
+    task fill_wakeup_entries(bench_op load, int queue);
+      for (int k = 0; k < wake_entries; k++) begin
+        bench_op op = op_on(queue);
+        op.depend(1, load);
+        send(op);
+      end
+      settle(2);
+    endtask
+
+    // A group waits behind a head group that has no free wakeup entry.
+    // Its own counters come from index first and the next group's from
+    // index second, so a slip shows as a different compared source.
+    task held_group_case(int hold, bit [11:0] first, bit [11:0] second);
+      bench_op block = missed_load(7, "block");
+      bench_op la = missed_load(6, "LA");
+      bench_op lb = missed_load(7, "LB");
+      bench_op head = op_on(4, 1'b1, "head");
+      bench_op filler = ready_op(1, "filler");
+      bench_op held [2];
+      bench_op after [2];
+      int presented;
+      park_load(block);
+      park_loads(la, lb);
+      fill_wakeup_entries(block, 4);
+      head.depend(1, block);
+      send(head, ready_op(2));
+      send(filler);
+      for (int k = 0; k < 2; k++) begin
+        held[k] = op_on(k == 0 ? 0 : 3, 1'b1, "held");
+        held[k].depend(0, la);
+        held[k].depend(1, lb);
+        held[k].predict(k == 0 ? first : second);
+        after[k] = op_on(k == 0 ? 0 : 3, 1'b1, "after");
+        after[k].depend(0, la);
+        after[k].depend(1, lb);
+        after[k].predict(k == 0 ? second : first);
+      end
+      send(held[0], held[1]);
+      send(after[0], after[1]);
+      while (held[0].present_cycle < 0)
+        tick();
+      presented = held[0].present_cycle;
+      lsu.free_writeback(block, presented + hold);
+      wait_cycle(presented + hold + 12);
+      lsu.free_writeback(la, cycle + 2);
+      lsu.free_writeback(lb, cycle + 8);
+      drain();
+    endtask
+
+    // Train one index towards source 1 with a wrong guess
+    task train_index(bit [11:0] index);
+      bench_op lx = missed_load(6, "LX");
+      bench_op ly = missed_load(7, "LY");
+      bench_op trainee = op_on(0, 1'b1, "trainee");
+      park_loads(lx, ly);
+      trainee.depend(0, lx);
+      trainee.depend(1, ly);
+      trainee.predict(index);
+      send(trainee);
+      settle();
+      lsu.free_writeback(ly, cycle + 1);
+      lsu.free_writeback(lx, cycle + 9);
+      drain();
+    endtask
+
+    // Ready operations arrive while older woken entries hold the picker, so
+    // they overflow the ready entries into wakeup entries
+    task ready_overflow_case();
+      bench_op load = missed_load(7, "load");
+      bench_op waiting [8];
+      int release_cycle;
+      park_load(load);
+      for (int k = 0; k < 8; k++) begin
+        waiting[k] = op_on(3);
+        waiting[k].depend(1, load);
+      end
+      send(waiting[0], waiting[1], waiting[2], waiting[3], waiting[4], waiting[5]);
+      send(waiting[6], waiting[7]);
+      settle();
+      release_cycle = cycle + 2;
+      lsu.free_writeback(load, release_cycle);
+      for (int k = 0; k < 9; k++)
+        send_at(release_cycle, ready_op(3, "ready"));
+      drain();
+    endtask
+
+    task run_dispatch_cases();
+      bench_op block;
+      power_on();
+      slot_pair_groups();
+      same_queue_groups();
+
+      // no free wakeup entry for the head slot, a ready entry still free
+      block = missed_load(7, "block");
+      park_load(block);
+      fill_wakeup_entries(block, 4);
+      send(ready_op(4, "ready kind"), ready_op(5));
+      begin
+        bench_op stuck = op_on(4, 1'b1, "no entry");
+        stuck.depend(1, block);
+        send(stuck, ready_op(2), ready_op(3));
+      end
+      send(ready_op(0), ready_op(1));
+      send(ready_op(5), ready_op(6));
+      send(ready_op(7));
+      ticks(12);
+      lsu.free_writeback(block, cycle + 1);
+      drain();
+
+      train_index(12'h155);
+      for (int hold = 1; hold <= 4; hold++)
+        held_group_case(hold, 12'h155, 12'h9a3);
+      ready_overflow_case();
+      read_counters();
+      drain();
+      ports.final_check();
+    endtask
+
+    // WRITEBACK CASES
+    // A store on pipe 0 is cancelled while a writeback tag uses bus 6 at
+    // the age that the cancel looks at
+    task store_cancel_case(int offset);
+      bench_op miss = missed_load(6, "miss");
+      bench_op user = op_on(1, 1'b1, "user");
+      bench_op store = op_on(6, 1'b0, "store");
+      park_load(miss);
+      user.depend(1, miss);
+      send(user);
+      settle();
+      store.ready_source(0);
+      store.cancel_choice = 1;
+      send(store);
+      while (store.dispatch_cycle < 0)
+        tick();
+      lsu.free_writeback(miss, store.dispatch_cycle + 5 + offset);
+      wait_left(user);
+      drain();
+    endtask
+
+    // Five writeback tags in consecutive cycles behind four load wakeups
+    task writeback_burst_case(int pipe);
+      bench_op misses [5];
+      bench_op users [5];
+      bench_op loads [4];
+      int d0;
+      for (int k = 0; k < 5; k++)
+        misses[k] = missed_load(6 + pipe, "miss");
+      send(misses[0], misses[1], misses[2], misses[3], misses[4]);
+      for (int k = 0; k < 5; k++)
+        wait_left(misses[k]);
+      wait_cycle(misses[4].cancel_cycle + 1);
+      for (int k = 0; k < 5; k++) begin
+        users[k] = op_on(k);
+        users[k].depend(1, misses[k]);
+      end
+      send(users[0], users[1], users[2], users[3], users[4]);
+      settle();
+      for (int k = 0; k < 4; k++)
+        loads[k] = ready_op(6 + pipe, "load");
+      send(loads[0], loads[1], loads[2], loads[3]);
+      while (loads[0].dispatch_cycle < 0)
+        tick();
+      d0 = loads[0].dispatch_cycle;
+      for (int k = 0; k < 5; k++)
+        lsu.free_writeback(misses[k], d0 + 5 + k);
+      drain();
+    endtask
+
+    // Writeback tags on one pipe in every cycle for a long stretch while
+    // loads keep arriving on that pipe
+    task writeback_stream_case();
+      bench_op misses [20];
+      bench_op users [20];
+      int start;
+      for (int k = 0; k < 20; k += 5) begin
+        for (int j = 0; j < 5; j++)
+          misses[k + j] = missed_load(7, "stream");
+        send(misses[k], misses[k+1], misses[k+2], misses[k+3], misses[k+4]);
+      end
+      for (int k = 0; k < 20; k++)
+        wait_left(misses[k]);
+      wait_cycle(misses[19].cancel_cycle + 1);
+      for (int k = 0; k < 20; k += 5) begin
+        for (int j = 0; j < 5; j++) begin
+          users[k + j] = op_on((k + j) % 7);
+          users[k + j].depend(rng.below(2), misses[k + j]);
+        end
+        send(users[k], users[k+1], users[k+2], users[k+3], users[k+4]);
+      end
+      settle();
+      start = cycle + 2;
+      for (int k = 0; k < 20; k++)
+        lsu.free_writeback(misses[k], start + k);
+      for (int k = 0; k < 8; k++)
+        send(ready_op(7, "load"), ready_op(6, "load"));
+      drain();
+    endtask
+
+    // A writeback tag captured just seen a load wakeup on its bus
+    task writeback_against_wakeup_case(int offset);
+      bench_op miss = missed_load(7, "miss");
+      bench_op user = op_on(2, 1'b1, "user");
+      bench_op load = ready_op(7, "load");
+      bench_op load_user = op_on(3, 1'b1, "load user");
+      park_load(miss);
+      user.depend(1, miss);
+      send(user);
+      settle();
+      load_user.depend(1, load);
+      send(load, load_user);
+      while (load.dispatch_cycle < 0)
+        tick();
+      lsu.free_writeback(miss, load.dispatch_cycle + 5 + offset);
+      drain();
+    endtask
+
+    task run_writeback_cases();
+      power_on();
+      for (int offset = -1; offset <= 1; offset++)
+        store_cancel_case(offset);
+      writeback_burst_case(0);
+      writeback_burst_case(1);
+      writeback_stream_case();
+      for (int offset = -1; offset <= 1; offset++)
+        writeback_against_wakeup_case(offset);
+      read_counters();
+      drain();
+      ports.final_check();
+    endtask
+
+    // TAG REUSE
+    // A wrong-path producer of tag T waits on a missed load and drains.
+    // T goes to a new producer at the first cycle the reuse rule allows, and
+    // consumers of the new producer must wait for it.
+    task reuse_case(bit load_producer, int consumer_delay);
+      bench_op miss = missed_load(6, "miss");
+      bench_op wrong = load_producer ? missed_load(7, "wrong-path load") : op_on(0, 1'b1, "wrong path");
+      bench_op gate = missed_load(6, "gate");
+      bench_op fresh = op_on(1, 1'b1, "new producer");
+      bench_op users [2];
+      bench_op loads [4];
+      park_loads(miss, gate);
+      if (load_producer) begin
+        wrong.ready_source(0);
+        send(wrong);
+        wait_left(wrong);
+        wait_cycle(wrong.cancel_cycle + 1);
+        for (int k = 0; k < 4; k++)
+          loads[k] = ready_op(7, "load");
+        send(loads[0], loads[1], loads[2], loads[3]);
+        while (loads[0].dispatch_cycle < 0)
+          tick();
+        lsu.free_writeback(wrong, loads[0].dispatch_cycle + 5);
+        lsu.free_writeback(miss, cycle + 1);
+      end
+      else begin
+        wrong.depend(1, miss);
+        send(wrong);
+        settle();
+        lsu.free_writeback(miss, cycle + 1);
+        wait_left(wrong);
+      end
+      fresh.forced_tag = wrong.dst_tag;
+      fresh.depend(1, gate);
+      users[0] = op_on(2, 1'b1, "user");
+      users[0].depend(1, fresh);
+      users[1] = op_on(3, 1'b1, "late user");
+      users[1].depend(0, fresh);
+      users[1].ready_source(1);
+      send(fresh, users[0]);
+      while (fresh.present_cycle < 0)
+        tick();
+      $display("tag %0d reused in cycle %0d, its last event in cycle %0d", wrong.dst_tag, fresh.present_cycle, wrong.last_event());
+      send_at(cycle + consumer_delay, users[1]);
+      wait_cycle(cycle + 20);
+      lsu.free_writeback(gate, cycle + 1);
+      drain();
+    endtask
+
+    task run_tag_reuse();
+      power_on();
+      for (int delay = 1; delay <= 3; delay++) begin
+        reuse_case(1'b0, delay);
+        reuse_case(1'b1, delay);
+      end
+      read_counters();
+      drain();
+      ports.final_check();
+    endtask
+
+    // AXI AND RESET
+    task register_map();
+      bit [31:0] data;
+      bit [1:0] resp;
+      expect_read(12'h000, id_value(), RESP_OKAY);
+      expect_read(12'h004, 32'h3, RESP_OKAY);
+      expect_read(12'h008, 32'h0, RESP_OKAY);
+      expect_write(12'h004, 32'hffff_fffe, 4'hf, RESP_OKAY);
+      expect_read(12'h004, 32'h2, RESP_OKAY);
+      expect_write(12'h004, 32'h0000_0003, 4'he, RESP_OKAY);
+      expect_read(12'h004, 32'h2, RESP_OKAY);
+      expect_write(12'h004, 32'h0000_0003, 4'h1, RESP_OKAY);
+      expect_read(12'h004, 32'h3, RESP_OKAY);
+      expect_write(12'h000, 32'h0, 4'hf, RESP_SLVERR);
+      expect_read(12'h000, id_value(), RESP_OKAY);
+      expect_write(12'h100, 32'h0, 4'hf, RESP_SLVERR);
+      expect_write(12'h12c, 32'h0, 4'hf, RESP_SLVERR);
+      expect_write(12'h005, 32'h0, 4'hf, RESP_SLVERR);
+      expect_read(12'h004, 32'h3, RESP_OKAY);
+      expect_read(12'h00c, 32'h0, RESP_SLVERR);
+      expect_read(12'h0fc, 32'h0, RESP_SLVERR);
+      expect_read(12'h180, 32'h0, RESP_SLVERR);
+      expect_read(12'hffc, 32'h0, RESP_SLVERR);
+      expect_read(12'h001, 32'h0, RESP_SLVERR);
+      expect_read(12'h106, 32'h0, RESP_SLVERR);
+      expect_write(12'hffc, 32'h0, 4'hf, RESP_SLVERR);
+      for (int n = 0; n < 16; n++) begin
+        axi_read(12'h100 + 12'(8 * n), data, resp);
+        if (resp != RESP_OKAY)
+          fail($sformatf("COUNT_LO %0d read response %0d", n, resp));
+        expect_read(12'h104 + 12'(8 * n), 32'h0, RESP_OKAY);
+      end
+    endtask
+
+    // The write and the read of CONFIG act at one aclk edge
+    task read_write_same_edge();
+      axi_request w = new(1'b1, 12'h004, 32'h1, 4'hf);
+      axi_request r = new(1'b0, 12'h004);
+      r.address_delay = 1;
+      master.push(w);
+      master.push(r);
+      wait_axi(w);
+      wait_axi(r);
+      if (r.address_cycle != w.address_cycle + 2 || w.address_cycle != w.data_cycle)
+        fail($sformatf("bench: same-edge case timing off (AW %0d, W %0d, AR %0d)", w.address_cycle, w.data_cycle, r.address_cycle));
+      if (r.read_data != 32'h3)
+        fail($sformatf("CONFIG read at its write edge returned %h, expected the old value 3", r.read_data));
+      expect_read(12'h004, 32'h1, RESP_OKAY);
+      expect_write(12'h004, 32'h3, 4'hf, RESP_OKAY);
+    endtask
+
+    // Counter 0 counts every cycle, so its clear meets an increment
+    task clear_against_increment();
+      bit [31:0] data;
+      bit [1:0] resp;
+      rename.random_traffic = 1'b1;
+      ticks(60);
+      expect_write(12'h008, 32'h0000_0005, 4'h1, RESP_OKAY);
+      axi_read(12'h100, data, resp);
+      axi_read(12'h110, data, resp);
+      if (data > 32'd200)
+        fail($sformatf("counter 2 reads %0d after its clear", data));
+      expect_write(12'h008, 32'h0000_8000, 4'h2, RESP_OKAY);
+      expect_write(12'h008, 32'h0000_00ff, 4'h2, RESP_OKAY);
+      read_counters();
+      drain();
+    endtask
+
+    // The latch of the upper counter bits follows the last COUNT_LO read
+    task upper_word_latch();
+      bit [31:0] low;
+      bit [31:0] high;
+      bit [1:0] resp;
+      axi_read(12'h100, low, resp);
+      ticks(20);
+      axi_read(12'h110, low, resp);
+      axi_read(12'h104, high, resp);
+      axi_read(12'h114, high, resp);
+      for (int n = 0; n < 16; n++) begin
+        axi_read(12'h100 + 12'(8 * n), low, resp);
+        axi_read(12'h104 + 12'(8 * (15 - n)), high, resp);
+      end
+    endtask
+
+    // rst_n falls in one clk phase while the AXI port is in a given state
+    task axi_state_reset(int state, bit on_aclk_edge);
+      axi_request w = null;
+      axi_request r = null;
+      bit [31:0] data;
+      bit [1:0] resp;
+      case (state)
+        0: ;
+        1: begin
+          w = new(1'b1, 12'h008, 32'h1, 4'hf);
+          w.data_delay = 1000;
+        end
+        2: begin
+          w = new(1'b1, 12'h004, 32'h2, 4'hf);
+          w.address_delay = 1000;
+        end
+        3: w = new(1'b1, 12'h008, 32'hffff, 4'h3);
+        4: begin
+          w = new(1'b1, 12'h004, 32'h1, 4'hf);
+          w.response_delay = 1000;
+        end
+        5: r = new(1'b0, 12'h100);
+        6: begin
+          r = new(1'b0, 12'h110);
+          r.response_delay = 1000;
+        end
+        default: ;
+      endcase
+      if (w != null)
+        master.push(w);
+      if (r != null)
+        master.push(r);
+      case (state)
+        1: while (!w.address_done) tick();
+        2: while (!w.data_done) tick();
+        3: while (!(w.address_done && w.data_done)) tick();
+        4: while (!seen.axi_bvalid) tick();
+        5: while (!r.address_done) tick();
+        6: while (!r.address_done) tick();
+        default: ticks(3);
+      endcase
+      align(on_aclk_edge);
+      rst_level = 1'b0;
+      ticks(10);
+      case (state)
+        0: begin
+          w = new(1'b1, 12'h004, 32'h2, 4'hf);
+          r = new(1'b0, 12'h000);
+          master.push(w);
+          master.push(r);
+        end
+        1: master.data_wait = 0;
+        2: master.address_wait = 0;
+        4: master.response_wait = 0;
+        6: master.read_response_wait = 0;
+        default: ;
+      endcase
+      ticks(118);
+      rst_level = 1'b1;
+      if (w != null)
+        wait_axi(w);
+      if (r != null)
+        wait_axi(r);
+      if (state == 0 && r.read_data != id_value())
+        fail($sformatf("ID read after reset gave %h", r.read_data));
+      expect_write(12'h004, 32'h3, 4'hf, RESP_OKAY);
+      expect_read(12'h004, 32'h3, RESP_OKAY);
+      drain();
+    endtask
+
+    // aresetn for two aclk cycles while the AXI port is in a given state;
+    // the master drops what the reset ends and tries again at once
+    task axi_state_aresetn(int state);
+      axi_request w = new(1'b1, 12'h004, 32'h0, 4'hf);
+      axi_request r = new(1'b0, 12'h000);
+      axi_request again;
+      if (state == 1)
+        w.data_delay = 1000;
+      if (state == 2)
+        w.response_delay = 1000;
+      if (state == 3)
+        r.response_delay = 1000;
+      if (state < 3)
+        master.push(w);
+      else
+        master.push(r);
+      ticks(6);
+      aclk_reset(2);
+      again = new(1'b0, 12'h004);
+      master.push(again);
+      wait_axi(again);
+      if (again.read_data != 32'h3)
+        fail($sformatf("CONFIG after aresetn reads %h", again.read_data));
+      drain();
+    endtask
+
+    task run_axi_reset();
+      power_on();
+      register_map();
+      read_write_same_edge();
+      clear_against_increment();
+      upper_word_latch();
+      for (int state = 0; state < 7; state++) begin
+        axi_state_reset(state, 1'b1);
+        axi_state_reset(state, 1'b0);
+      end
+      for (int state = 0; state < 4; state++)
+        axi_state_aresetn(state);
+      read_counters();
+      drain();
+      ports.final_check();
+    endtask
+
+    // RESET CASES
+    task traffic_on();
+      rename.random_traffic = 1'b1;
+      rename.group_percent = 70;
+      lsu.cancel_percent = 30;
+      random_axi = 1'b1;
+      random_axi_percent = 30;
+    endtask
+
+    // A COUNTER_CLEAR write whose crossing meets rst_n or aresetn. AW and W
+    // are shown after aclk edge a and accepted at a + 2, the write acts at
+    // a + 4 and the clear at the clk edge after it. Offset 0 samples rst_n
+    // low first at a + 1, so its clear lands on the first reset edge.
+    task reset_in_clear_crossing(int offset, bit use_aresetn);
+      axi_request w = new(1'b1, 12'h008, 32'h0000_ffff, 4'h3);
+      bit [31:0] data;
+      bit [1:0] resp;
+      master.push(w);
+      while (!master.awvalid)
+        tick();
+      if (use_aresetn) begin
+        ticks(2 * offset);
+        aresetn_level = 1'b0;
+        ticks(4);
+        aresetn_level = 1'b1;
+      end
+      else begin
+        ticks(offset);
+        clk_reset(128);
+      end
+      ticks(8);
+      wait_axi(w, 400);
+      axi_read(12'h100, data, resp);
+      axi_read(12'h110, data, resp);
+    endtask
+
+    // A counter read whose AR handshake meets the start of rst_n
+    task reset_in_counter_read(int offset, bit use_aresetn);
+      axi_request r = new(1'b0, 12'h100);
+      master.push(r);
+      while (!master.arvalid)
+        tick();
+      if (offset > 0)
+        ticks(offset);
+      if (use_aresetn) begin
+        while (!last_edge_aclk)
+          tick();
+        aresetn_level = 1'b0;
+        ticks(4);
+        aresetn_level = 1'b1;
+      end
+      else
+        clk_reset(128);
+      wait_axi(r, 400);
+      ticks(6);
+    endtask
+
+    task run_reset_cases();
+      bench_op first;
+      int high;
+      power_on();
+
+      // rst_n alone in mid-traffic
+      traffic_on();
+      ticks(300);
+      clk_reset(128);
+      ticks(300);
+
+      // aresetn alone in mid-traffic
+      for (int k = 0; k < 3; k++) begin
+        ticks(40 + 7 * k);
+        aclk_reset(2);
+      end
+      ticks(100);
+
+      // both at their minimum lengths from a busy state, together and overlapping
+      while (!last_edge_aclk)
+        tick();
+      rst_level = 1'b0;
+      aresetn_level = 1'b0;
+      ticks(4);
+      aresetn_level = 1'b1;
+      ticks(124);
+      rst_level = 1'b1;
+      ticks(200);
+      rst_level = 1'b0;
+      ticks(125);
+      aclk_reset(2);
+      rst_level = 1'b1;
+      ticks(200);
+      drain();
+
+      // resets in each cycle of the two crossings
+      for (int offset = 0; offset <= 5; offset++)
+        reset_in_clear_crossing(offset, 1'b0);
+      for (int offset = 0; offset <= 2; offset++)
+        reset_in_clear_crossing(offset, 1'b1);
+      for (int offset = 0; offset <= 3; offset++) begin
+        reset_in_counter_read(offset, 1'b0);
+        reset_in_counter_read(offset, 1'b1);
+      end
+      drain();
+
+      // dispatch presented through the end of rst_n
+      rst_level = 1'b0;
+      ticks(60);
+      first = ready_op(3, "first after reset");
+      send(first);
+      ticks(68);
+      rst_level = 1'b1;
+      high = cycle;
+      wait_left(first);
+      $display("first group after reset: rst_n high from cycle %0d, transfer at edge %0d", high, first.dispatch_cycle + 1);
+      traffic_on();
+      ticks(200);
+      drain();
+      read_counters();
+      drain();
+      ports.final_check();
+    endtask
+
+    task run();
+      @(negedge bench.clk);
+      $display("capua_iq_tb: test %s", test_name);
+      cycle_limit = test_name == "random_a" || test_name == "random_b" ? 12000 : 9000;
+      case (test_name)
+        "workload": run_workload();
+        "random_a": run_random(6000, 1'b0);
+        "random_b": run_random(6000, 1'b1);
+        "wakeup_cases": run_wakeup_cases();
+        "dispatch_cases": run_dispatch_cases();
+        "writeback_cases": run_writeback_cases();
+        "tag_reuse": run_tag_reuse();
+        "axi_reset": run_axi_reset();
+        "reset_cases": run_reset_cases();
+        default: fail({"unknown test ", test_name});
+      endcase
+      $display("test %s: %0d cycles, %0d operations dispatched, %0d issued", test_name, cycle, dispatched_total, issued_total);
+      $display("model events: wrong guesses %0d, kill drops %0d, load cancels %0d, writebacks %0d, skips %0d, training writes %0d, training drops %0d, ready writes %0d, kind stalls %0d, order stalls %0d, holds %0d",
+               model.counter(5), model.counter(6), model.counter(7), model.counter(8), model.counter(9), model.counter(10),
+               model.counter(11), model.counter(12), model.counter(13), model.counter(14), model.counter(3));
+      finish_run();
+    endtask
+  endclass
+
+endpackage
