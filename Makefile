@@ -25,7 +25,7 @@ model:
 	bash protocol/run.sh $(BUILD)/protocol
 
 # FLOW
-synth floorplan place cts route finish global-place:
+synth floorplan place cts route finish global-place place-repair:
 	$(MAKE) -f flow/Makefile.flow BUILD=$(FLOW_BUILD) $@
 
 early: global-place

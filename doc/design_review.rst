@@ -100,7 +100,9 @@ First review
        between the reads.
      - minor
      - a low-word read latches the upper bits
-     - ``axi_reset``
+     - ``axi_reset`` checks the latch with the upper bits at 0 only, because a
+       short run cannot reach a carry into bit 32; the carry case stays open in
+       the pending list
    * - DR-11
      - The plan has every input captured at its pin, but ``lsu_cancel`` must
        act in its arrival cycle.

@@ -39,12 +39,12 @@ Parameters
      - value
      - meaning
    * - ``ENTRIES``
-     - 16
+     - 12
      - entries per queue, legal 12 to 24 in steps of 4, chosen at the first
-       synthesis
+       synthesis (section Sizes)
    * - wakeup entries
      - ``ENTRIES - ENTRIES/4``
-     - entries with one comparator, at indices 0 up to 11 (for 16)
+     - entries with one comparator, at indices 0 up to 8 (for 12)
    * - ready entries
      - ``ENTRIES/4``
      - entries without a comparator, at the top indices
@@ -991,8 +991,15 @@ to about 57,000 cells before the clock tree and repair.
      -
 
 The queues scale with ``ENTRIES``, so the estimate is about 49,000 cells at 12
-entries and about 74,000 at 24. We plan 16 entries, and the first synthesis
-fixes the final value within 12 to 24. The issue rate does not depend on it.
+entries and about 74,000 at 24. The issue rate does not depend on it.
+
+The first synthesis of the full design at 16 entries gave 79,045 cells and
+12,929 um2 with the macros. The ASAP7 mapping needs more cells than the
+estimate: one queue took about 5,100 cells, dispatch about 14,000 and the
+scoreboard about 7,700. At 12 entries the design synthesized to 71,237 cells
+and 11,850 um2 with the macros. Twelve is the legal value nearest to the
+50,000 placed cells of the requirements, so ``ENTRIES`` is 12. The runs are
+recorded in the run table.
 
 Outline
 -------
@@ -1094,7 +1101,10 @@ a burst figure. The expected values from the pipeline are 6, 8, 1 and 5.
 Open points
 ===========
 
-* ``ENTRIES`` and the outline are settled by the first synthesis.
+* The outline follows the synthesized area until RTL freeze. At 12 entries it
+  is a core of 207.36 x 129.60 um in a die of 211.68 x 133.92 um (44.8% of the
+  core at the start, because the height snaps up to the 2.16 um grid), and it is
+  frozen through ``CORE_SIZE`` at RTL freeze.
 * The cell power of the workload run, and so the IR-drop margin, is not known
   before the first placement.
 * The results of the protocol and pipeline models, and what each leaves out,

@@ -72,6 +72,10 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_timing.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+# Setup repair after detailed placement, ahead of the tree, so that the cancel fanout is buffered
+# from its real placement; the tree stage repairs again with propagated clocks.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair_timing.tcl
 
 # CLOCK TREE
 # Port budgets follow the tree, so the SDC is read again once the tree is built.

@@ -1,5 +1,6 @@
 # TIMING AFTER GLOBAL PLACEMENT
-set report $::env(REPORTS_DIR)/3_3_place_gp_timing.rpt
+# Named after the step that sources this file
+set report $::env(REPORTS_DIR)/[expr {[info exists ::place_timing_report] ? $::place_timing_report : "3_3_place_gp_timing.rpt"}]
 set summary [open $report w]
 foreach corner {slow fast} {
   puts $summary [format "%s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps" $corner \

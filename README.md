@@ -1,0 +1,82 @@
+# Capua-IQ
+
+Capua-IQ is the integer and memory issue scheduler of one server core: a
+tag-elimination issue queue with last-operand prediction, built as one flat
+level `capua_iq` in ASAP7 for 850 MHz at the slow corner. It takes six renamed
+operations per cycle, holds them in eight per-port queues of 12 entries with
+their payload in eight 32x46 register files, predicts the last-arriving source
+of each operation with six copies of a 4,096-counter table in 128x64 register
+files, and issues up to eight operations per cycle. A 256-bit scoreboard checks
+the other source at register read, and a wrong guess or a load cancel replays
+the operation from the entry that it kept. Configuration and 16 event counters
+sit behind an AXI4-Lite slave on a clock of half the core frequency.
+
+![Placed layout](runs/layout.png)
+
+The design is **not signed off**. It has reached global placement; the clock
+tree, routing and the full sign-off run are the next work. Misses stand in
+`signoff/pending` and `tb/pending`.
+
+## Targets and results
+
+| target (specification) | limit | result | run, commit |
+| --- | --- | --- | --- |
+| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, signoff `--only lock,design,bench`, RESULT_COMMIT |
+| confirmed issues per cycle, burst | at least 8 | 8.0 | same |
+| gap between dependent single-cycle issues | at most 1 cycle | 1 | same |
+| dispatch to issue, ready sources | at most 6 edges | 5 | same |
+| bench runs on RTL | all pass | 9 of 9 | same |
+| mutants caught | 26 of 30, 14 of 20 | MUTANTS | MUTANTS_RUN |
+| core clock `clk` | 1176 ps at SS, 5% OCV, 35 ps uncertainty | setup WNS PLACE_WNS ps after global placement, before repair | run `second-placement`, RESULT_COMMIT |
+| AXI clock `aclk` | 2352 ps, synchronous | met at global placement | same |
+| cells | about 50,000 placed | 71,237 after synthesis at `ENTRIES` = 12 | same |
+| outline | 1.6:1, 46% starting utilisation | OUTLINE | same |
+| SLVT share | at most 28% of cells | not measured yet | |
+| hold at FF, 8 ps uncertainty | no violation | not measured after the tree yet | |
+| static IR drop | 3% per rail | not run yet | |
+| layout rules (padding, reserved M6/M7 tracks, clock trunk) | no violation | padding and reserved tracks held by `scripts/check_floorplan.tcl` at placement; trunk not built yet | |
+
+Run records are in `runs/`. Timing figures before routing are estimates
+from placement parasitics, and every figure that involves the register files
+rests on their typical-only Liberty with the derate of the specification.
+
+## Layout
+
+```
+rtl/        SystemVerilog, one module per file (iq_pkg first)
+models/     behavioural models of the two register-file macros, with write mask
+tb/         self-checking testbench and the cycle-level reference model
+protocol/   Murphi models of the replay protocol and the scheduler pipeline
+sdc/        constraints for the modes func and shift
+flow/       OpenROAD-flow-scripts configuration and Tcl hooks
+scripts/    CI, flow gate, floorplan check, layout picture
+signoff/    sign-off configuration, locked limits, pending misses
+doc/        specification, interface, design review
+runs/       run table, run records, layout picture
+tests/      test inputs written here (cases) and taken from elsewhere (fixtures)
+```
+
+## Tools
+
+The project needs the tools of the machine image: `signoff` (the project's
+sign-off command; only SIGNOFF PASS is signed off), Verilator 5, Yosys with
+`read_slang`, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7
+platform, KLayout's Python module (`$PYTHON_EXE`) for the layout picture, and
+`rumur` from Debian for `make model`. `scripts/install.sh` checks them and
+installs the Debian packages it can.
+
+## Use
+
+Test command (what CI runs):
+
+    make ci
+
+It runs `signoff run signoff/capua_iq.toml --only lock,design,bench,mutants`,
+the flow through global placement, the flow gate (unconstrained endpoints,
+names that match nothing, macros, supplies), `signoff run --early` on the
+placed database and the floorplan check, and ends with a line
+`N passed, N failed`.
+
+Other targets: `make lint`, `make bench`, `make model` (Murphi, outside CI),
+`make synth`, `make floorplan`, `make global-place`, `make place`, `make
+picture`. `build/` holds every result and may be a link to a cache folder.
