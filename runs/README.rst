@@ -33,3 +33,15 @@ second column.
      - not routed
      - 10,427
      - first_placement.rst
+   * - second-placement
+     - cc06611
+     - placement with setup repair (3_6)
+     - 12
+     - 71,237 after synthesis, 75,435 placed
+     - -150.5 (global placement -235.8)
+     - -50.5 (global placement -117.7)
+     - 0.0 (ideal clocks)
+     - not measured
+     - not routed
+     - 10,012
+     - second_placement.rst

@@ -13,26 +13,27 @@ sit behind an AXI4-Lite slave on a clock of half the core frequency.
 
 ![Placed layout](runs/layout.png)
 
-The design is **not signed off**. It has reached global placement; the clock
-tree, routing and the full sign-off run are the next work. Misses stand in
+The design is **not signed off**. It has reached placement with setup repair;
+the clock tree, routing and the full sign-off run are the next work, and
+placed setup timing misses by 150 ps. Misses stand in
 `signoff/pending` and `tb/pending`.
 
 ## Targets and results
 
 | target (specification) | limit | result | run, commit |
 | --- | --- | --- | --- |
-| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, signoff `--only lock,design,bench`, RESULT_COMMIT |
+| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, signoff `--only lock,design,bench`, 06c18aa |
 | confirmed issues per cycle, burst | at least 8 | 8.0 | same |
 | gap between dependent single-cycle issues | at most 1 cycle | 1 | same |
 | dispatch to issue, ready sources | at most 6 edges | 5 | same |
 | bench runs on RTL | all pass | 9 of 9 | same |
-| mutants caught | 26 of 30, 14 of 20 | MUTANTS | MUTANTS_RUN |
-| core clock `clk` | 1176 ps at SS, 5% OCV, 35 ps uncertainty | setup WNS PLACE_WNS ps after global placement, before repair | run `second-placement`, RESULT_COMMIT |
-| AXI clock `aclk` | 2352 ps, synchronous | met at global placement | same |
-| cells | about 50,000 placed | 71,237 after synthesis at `ENTRIES` = 12 | same |
-| outline | 1.6:1, 46% starting utilisation | OUTLINE | same |
-| SLVT share | at most 28% of cells | not measured yet | |
-| hold at FF, 8 ps uncertainty | no violation | not measured after the tree yet | |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (4 survivors listed) | signoff `--only mutants`, 06c18aa |
+| core clock `clk` | 1176 ps at SS, 5% OCV, 35 ps uncertainty | setup WNS -150.5 ps, TNS -50.5 ns after placement repair, ideal clocks (open) | run `second-placement`, cc06611 |
+| AXI clock `aclk` | 2352 ps, synchronous | met after placement repair | same |
+| cells | about 50,000 placed | 75,435 placed (71,237 after synthesis) at `ENTRIES` = 12, the smallest legal size | same |
+| outline | 1.6:1, 46% starting utilisation | core 207.36 x 129.60 um, die 211.68 x 133.92 um, 44.8% at the floorplan, 47.1% placed | same |
+| SLVT share | at most 28% of cells | 13.7% after placement repair | same |
+| hold at FF, 8 ps uncertainty | no violation | not judged before the clock tree | |
 | static IR drop | 3% per rail | not run yet | |
 | layout rules (padding, reserved M6/M7 tracks, clock trunk) | no violation | padding and reserved tracks held by `scripts/check_floorplan.tcl` at placement; trunk not built yet | |
 
