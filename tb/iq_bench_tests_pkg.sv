@@ -535,8 +535,68 @@ package iq_bench_tests_pkg;
       drain();
     endtask
 
+    // C compares LY and guesses wrong. Its other source X comes from P and is
+    // broadcast d - 1 cycles after C's check, then killed at age 2. Loads K6
+    // and K7 are cancelled d + 2 cycles after C's select, so for d = 1 both
+    // load kills fall in C's swap cycle. A single-cycle P is woken by K6 and
+    // dropped by its cancel. A load P is cancelled itself.
+    task swap_kill_case(int consumer_queue, int producer_queue, int d);
+      bench_op v0 = missed_load(6, "V0");
+      bench_op v1 = missed_load(7, "V1");
+      bench_op ly = missed_load(consumer_queue == 7 ? 6 : 7, "LY");
+      bench_op k6 = missed_load(6, "K6");
+      bench_op k7 = missed_load(7, "K7");
+      bench_op p = producer_queue >= 6 ? missed_load(producer_queue, "P") : op_on(producer_queue, 1'b1, "P");
+      bench_op c = op_on(consumer_queue, 1'b1, "C");
+      int select_cycle;
+      int t;
+
+      // parked tags
+      send(v0, v1, ly);
+      wait_left(v0);
+      wait_left(v1);
+      wait_left(ly);
+      wait_cycle(ly.cancel_cycle + 1);
+
+      // K6 and K7 are picked two cycles after the V writebacks, a load P one
+      // cycle later behind its K
+      k6.depend(1, v0);
+      k7.depend(1, v1);
+      send(k6, k7);
+      if (producer_queue >= 6)
+        p.depend(1, producer_queue == 6 ? v0 : v1);
+      else begin
+        p.ready_source(0);
+        p.depend(1, k6);
+      end
+      c.depend(0, p);
+      c.depend(1, ly);
+      send(p, c);
+      settle();
+
+      // release
+      t = cycle + 2;
+      lsu.free_writeback(v0, t);
+      lsu.free_writeback(v1, t);
+      lsu.free_writeback(ly, t + 5 - d);
+      select_cycle = t + 6 - d;
+      wait_cycle(t + 24);
+      lsu.free_writeback(k6, cycle + 1);
+      lsu.free_writeback(k7, cycle + 2);
+      if (producer_queue >= 6)
+        lsu.free_writeback(p, cycle + 6);
+      wait_left(c);
+      $display("swap kill case C %0d P %0d d %0d: C select due %0d, K6 left %0d, P left %0d, C left %0d", consumer_queue, producer_queue, d,
+               select_cycle, k6.leave_cycle, p.leave_cycle, c.leave_cycle);
+      drain();
+    endtask
+
     task run_wakeup_cases();
+      int swap_pairs [6][2] = '{'{1, 4}, '{4, 1}, '{6, 1}, '{4, 6}, '{6, 7}, '{1, 6}};
       power_on();
+      for (int d = 0; d <= 2; d++)
+        foreach (swap_pairs[i])
+          swap_kill_case(swap_pairs[i][0], swap_pairs[i][1], d);
       for (int kind = 0; kind < 2; kind++)
         for (int d = -3; d <= 3; d++)
           other_source_case(kind[0], d);
@@ -1154,6 +1214,45 @@ package iq_bench_tests_pkg;
       ticks(6);
     endtask
 
+    // rst_n falls while the tags of the last issues are still on the buses.
+    // Groups presented during the reset give those tags to fresh producers,
+    // whose readers in the same and the next group must wait for them.
+    task stale_tag_reset(int round);
+      int stale [$];
+      bench_op producers [3];
+      bench_op readers [3];
+      bench_op late [3];
+      traffic_on();
+      ticks(120 + 13 * round);
+      foreach (rename.recent[i]) begin
+        bench_op op = rename.recent[i];
+        if (op.dst_valid && stale.size() < 3 && (op.leave_cycle < 0 || op.leave_cycle >= cycle - 3))
+          stale.push_back(op.dst_tag);
+      end
+      stop_random();
+      rst_level = 1'b0;
+      ticks(8);
+      foreach (stale[j]) begin
+        producers[j] = op_on((j + round) % 8, 1'b1, "stale tag");
+        producers[j].forced_tag = stale[j];
+        producers[j].ready_source(0);
+        readers[j] = op_on((j + round + 3) % 8, 1'b1, "same group");
+        readers[j].depend(1, producers[j]);
+        readers[j].ready_source(0);
+        late[j] = op_on((j + round + 6) % 8, 1'b1, "next group");
+        late[j].depend(0, producers[j]);
+        send(producers[j], readers[j]);
+      end
+      foreach (stale[j])
+        send(late[j]);
+      ticks(120);
+      rst_level = 1'b1;
+      foreach (stale[j])
+        wait_left(late[j]);
+      $display("stale tag reset %0d: %0d tags, rst_n high from cycle %0d", round, stale.size(), cycle);
+      drain();
+    endtask
+
     task run_reset_cases();
       bench_op first;
       int high;
@@ -1210,6 +1309,8 @@ package iq_bench_tests_pkg;
       high = cycle;
       wait_left(first);
       $display("first group after reset: rst_n high from cycle %0d, transfer at edge %0d", high, first.dispatch_cycle + 1);
+      for (int round = 0; round < 3; round++)
+        stale_tag_reset(round);
       traffic_on();
       ticks(200);
       drain();
