@@ -9,6 +9,7 @@
     "rtl/iq_scoreboard.sv",
     "rtl/iq_predictor.sv",
     "rtl/iq_dispatch.sv",
+    "rtl/iq_kill_select.sv",
     "rtl/iq_queue.sv",
     "rtl/iq_issue.sv",
     "rtl/iq_csr.sv",

@@ -204,12 +204,17 @@ module iq_issue
   logic [PIPES-1:0]        own_age1;
   logic [PIPES-1:0]        own_age2;
   logic [PIPES-1:0]        own_age3;
+  logic [PIPES-1:0]        load_kill;
 
   always_ff @(posedge clk)
     if (clk_reset)
       kill_q <= '0;
     else
       kill_q <= s2_broadcast[SINGLE_PORTS-1:0] & ~s2_confirm[SINGLE_PORTS-1:0];
+
+  // The cancel meets only the registered load_own here. Every use in the queues selects
+  // between precomputed cases with these bits.
+  assign load_kill = lsu_cancel & own_age2;
 
   // CURRENT BUSES
   always_comb begin
@@ -226,7 +231,7 @@ module iq_issue
     for (int i = 0; i < PIPES; i++) begin
       bus_valid[LOAD_PORT+i] = load_valid[i] || head_valid[i];
       bus_tag[(LOAD_PORT+i)*TAG_W +: TAG_W] = load_valid[i] ? load_tag[i] : head_tag[i];
-      bus_kill[LOAD_PORT+i] = lsu_cancel[i] && own_age2[i];
+      bus_kill[LOAD_PORT+i] = load_kill[i];
     end
   end
 

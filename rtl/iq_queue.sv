@@ -116,21 +116,14 @@ module iq_queue
 
   // LOAD KILL CASES
   // The kill bits of the load buses follow lsu_cancel late in the cycle. Every result that
-  // depends on them is worked out for the four cases of the two bits, and the kill bits then
-  // only select one case in front of the register.
+  // depends on them is worked out for the four cases of the two bits, and an iq_kill_select
+  // in front of the registers then picks one case.
   logic [1:0] load_kill;
 
   assign load_kill = bus_kill[7:6];
 
   function automatic logic [BUSES-1:0] case_kill(input logic [1:0] kill_case);
     return {kill_case, bus_kill[5:0]};
-  endfunction
-
-  // A plain two-level multiplexer, so that the kill bits stay its select
-  function automatic logic kill_select(input logic [CASES-1:0] values);
-    if (load_kill[1])
-      return load_kill[0] ? values[3] : values[2];
-    return load_kill[0] ? values[1] : values[0];
   endfunction
 
   // ENTRY STATE
@@ -306,7 +299,6 @@ module iq_queue
   logic [2:0]                  swap_bus;
   logic [CASES-1:0]            swap_ready_case;
   logic [CASES-1:0][1:0]       swap_age_case;
-  logic [1:0]                  swap_age;
 
   always_comb
     for (int b = 0; b < BUSES; b++)
@@ -330,63 +322,66 @@ module iq_queue
         swap_age_case[c] = AGE_SETTLED;
     end
 
-  assign swap_age[0] = kill_select({swap_age_case[3][0], swap_age_case[2][0], swap_age_case[1][0], swap_age_case[0][0]});
-  assign swap_age[1] = kill_select({swap_age_case[3][1], swap_age_case[2][1], swap_age_case[1][1], swap_age_case[0][1]});
+  // NEXT WAKEUP STATE
+  // Each case of the load kills gets the whole next wakeup state of every entry, so the kill
+  // bits pick one as the last gate, also for the write fields and the swap. A swap takes its
+  // readiness from the new compared source alone, ahead of any match or kill.
+  typedef struct packed {
+    logic       ready;
+    logic       swap;
+    logic [2:0] wake_bus;
+    logic [1:0] wake_age;
+  } wake_next_t;
 
-  // WRITE CASE SELECT
-  logic       write_compare_now;
-  logic [2:0] write_wake_bus_now;
-  logic [1:0] write_wake_age_now;
+  localparam int NEXT_W = 7;
 
-  assign write_compare_now = kill_select(write_compare_src2);
-
-  always_comb begin
-    for (int j = 0; j < 3; j++)
-      write_wake_bus_now[j] = kill_select({write_wake_bus[9+j], write_wake_bus[6+j], write_wake_bus[3+j], write_wake_bus[j]});
-    for (int j = 0; j < 2; j++)
-      write_wake_age_now[j] = kill_select({write_wake_age[6+j], write_wake_age[4+j], write_wake_age[2+j], write_wake_age[j]});
-  end
-
-  // READY BIT
-  // Each case of the load kills gets its own next ready value, and the kill bits pick one
-  // as the last gate. A swap takes its readiness from the new compared source alone, ahead
-  // of any match or kill.
-  logic [WAKE_ENTRIES-1:0][CASES-1:0] ready_case;
+  logic [WAKE_ENTRIES-1:0]                  swap_state;
+  wake_next_t [CASES-1:0][WAKE_ENTRIES-1:0] next_case;
+  wake_next_t [WAKE_ENTRIES-1:0]            next_state;
 
   always_comb
     for (int i = 0; i < WAKE_ENTRIES; i++) begin
       logic [BUSES-1:0] wake_select;
       wake_select = BUSES'(1) << wake_bus[i];
-      for (int c = 0; c < CASES; c++)
-        if (swap_entry[i])
-          ready_case[i][c] = swap_ready_case[c];
-        else if (write_entry[i])
-          ready_case[i][c] = write_ready[c];
-        else if (match[i])
-          ready_case[i][c] = 1'b1;
-        else
-          ready_case[i][c] = ready[i] && !(wake_age[i] == 2'd2 && |(wake_select & case_kill(2'(c))));
+      for (int c = 0; c < CASES; c++) begin
+        next_case[c][i].swap = write_entry[i] ? write_compare_src2[c] : !swap_state[i];
+        if (swap_entry[i]) begin
+          next_case[c][i].ready = swap_ready_case[c];
+          next_case[c][i].wake_bus = swap_bus;
+          next_case[c][i].wake_age = swap_age_case[c];
+        end else if (write_entry[i]) begin
+          next_case[c][i].ready = write_ready[c];
+          next_case[c][i].wake_bus = write_wake_bus[c*3 +: 3];
+          next_case[c][i].wake_age = next_age(write_wake_age[c*2 +: 2]);
+        end else if (match[i]) begin
+          next_case[c][i].ready = 1'b1;
+          next_case[c][i].wake_bus = match_bus[i];
+          next_case[c][i].wake_age = 2'd1;
+        end else begin
+          next_case[c][i].ready = ready[i] && !(wake_age[i] == 2'd2 && |(wake_select & case_kill(2'(c))));
+          next_case[c][i].wake_bus = wake_bus[i];
+          next_case[c][i].wake_age = next_age(wake_age[i]);
+        end
+      end
     end
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < WAKE_ENTRIES; i++)
-      ready[i] <= kill_select(ready_case[i]);
+  iq_kill_select #(
+    .WIDTH (WAKE_ENTRIES * NEXT_W)
+  ) u_wake_select (
+    .value0 (next_case[0]),
+    .value1 (next_case[1]),
+    .value2 (next_case[2]),
+    .value3 (next_case[3]),
+    .kill   (load_kill),
+    .value  (next_state)
+  );
 
-  // WAKE BUS AND AGE
   always_ff @(posedge clk)
-    for (int i = 0; i < WAKE_ENTRIES; i++)
-      if (swap_entry[i]) begin
-        wake_bus[i] <= swap_bus;
-        wake_age[i] <= swap_age;
-      end else if (write_entry[i]) begin
-        wake_bus[i] <= write_wake_bus_now;
-        wake_age[i] <= next_age(write_wake_age_now);
-      end else if (match[i]) begin
-        wake_bus[i] <= match_bus[i];
-        wake_age[i] <= 2'd1;
-      end else begin
-        wake_age[i] <= next_age(wake_age[i]);
-      end
+    for (int i = 0; i < WAKE_ENTRIES; i++) begin
+      ready[i] <= next_state[i].ready;
+      wake_bus[i] <= next_state[i].wake_bus;
+      wake_age[i] <= next_state[i].wake_age;
+    end
 
   // GATED ENTRY FIELDS
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -437,14 +432,15 @@ module iq_queue
         pc_index_q <= write_pc_index;
       end
 
-      always_ff @(posedge swap_clk)
-        if (write_entry[i]) begin
-          swap_q <= write_compare_now;
+      always_ff @(posedge swap_clk) begin
+        swap_q <= next_state[i].swap;
+        if (write_entry[i])
           counter_q <= write_counter;
-        end else begin
-          swap_q <= !swap_q;
+        else
           counter_q <= s3_counter;
-        end
+      end
+
+      assign swap_state[i] = swap_q;
 
       // Comparator on the compared source
       always_comb begin
@@ -539,6 +535,8 @@ module iq_queue
   logic [BUSES-1:0] early_age2;
   logic [BUSES-1:0] early_age3;
   logic [CASES-1:0] early_age3_case;
+  logic [1:0]       copy_case [CASES];   // {killed, other live at age 3}
+  logic [1:0]       copy_kill_state;
 
   always_comb
     for (int b = 0; b < BUSES; b++) begin
@@ -551,6 +549,21 @@ module iq_queue
     for (int c = 0; c < CASES; c++)
       early_age3_case[c] = |(early_age3 & ~case_kill(2'(c)));
 
+  always_comb
+    for (int c = 0; c < CASES; c++)
+      copy_case[c] = {copy_killed_case[c], early_age3_case[c]};
+
+  iq_kill_select #(
+    .WIDTH (2)
+  ) u_copy_select (
+    .value0 (copy_case[0]),
+    .value1 (copy_case[1]),
+    .value2 (copy_case[2]),
+    .value3 (copy_case[3]),
+    .kill   (load_kill),
+    .value  (copy_kill_state)
+  );
+
   // COPY REGISTER
   always_ff @(posedge clk)
     if (clk_reset)
@@ -560,14 +573,14 @@ module iq_queue
 
   always_ff @(posedge clk) begin
     s2_entry <= grant_q;
-    s2_killed <= kill_select(copy_killed_case);
+    s2_killed <= copy_kill_state[1];
     s2_kill_select <= copy.wake_age == 2'd1 ? copy_wake_select : '0;
     s2_swap <= copy.swap;
     s2_other_valid <= copy_other_valid;
     s2_other_tag <= copy_other_tag;
     s2_other_age1 <= early_age1;
     s2_other_age2 <= early_age2;
-    s2_other_age3 <= kill_select(early_age3_case);
+    s2_other_age3 <= copy_kill_state[0];
     s2_pc_valid <= copy.pc_valid;
     s2_pc_index <= copy.pc_index;
     s2_counter <= copy.counter;
@@ -580,18 +593,20 @@ module iq_queue
   end
 
   // CHECK STAGE
-  logic [CASES-1:0]     confirm_case;
-  logic [CASES-1:0]     wrong_guess_case;
-  logic [CASES-1:0]     kill_drop_case;
-  logic [CASES-1:0]     train_case;
+  logic                 check_live;
+  logic [3:0]           check_case [CASES];   // {confirm, wrong guess, kill drop, training}
   logic                 confirm;
   logic                 wrong_guess;
   logic                 kill_drop;
+  logic                 train;
   logic [COUNTER_W-1:0] trained_counter;
   logic [BUSES-1:0]     s2_now_hits;
   logic                 s2_writeback_hit;
 
   assign check_tag = s2_other_tag;
+
+  // The reset is taken into the cases, so the select drives the update registers directly.
+  assign check_live = s2_valid_q && !clk_reset;
 
   always_comb
     for (int c = 0; c < CASES; c++) begin
@@ -599,15 +614,24 @@ module iq_queue
       logic present;
       dropped = s2_killed || |(s2_kill_select & case_kill(2'(c)));
       present = !s2_other_valid || check_marked || s2_other_age3 || |(s2_other_age2 & ~case_kill(2'(c)));
-      confirm_case[c] = s2_valid_q && !dropped && present;
-      wrong_guess_case[c] = s2_valid_q && !present;
-      kill_drop_case[c] = s2_valid_q && dropped && present;
-      train_case[c] = s2_valid_q && !present && s2_pc_valid;
+      check_case[c] = {
+        check_live && !dropped && present,
+        check_live && !present,
+        check_live && dropped && present,
+        check_live && !present && s2_pc_valid
+      };
     end
 
-  assign confirm = kill_select(confirm_case);
-  assign wrong_guess = kill_select(wrong_guess_case);
-  assign kill_drop = kill_select(kill_drop_case);
+  iq_kill_select #(
+    .WIDTH (4)
+  ) u_check_select (
+    .value0 (check_case[0]),
+    .value1 (check_case[1]),
+    .value2 (check_case[2]),
+    .value3 (check_case[3]),
+    .kill   (load_kill),
+    .value  ({confirm, wrong_guess, kill_drop, train})
+  );
 
   always_comb
     if (!s2_swap)
@@ -637,21 +661,16 @@ module iq_queue
 
   // UPDATE STAGE REGISTER
   always_ff @(posedge clk)
-    if (clk_reset) begin
+    if (clk_reset)
       s3_valid_q <= 1'b0;
-      s3_confirm_q <= 1'b0;
-      s3_wrong_guess_q <= 1'b0;
-      s3_kill_drop_q <= 1'b0;
-      s3_train_q <= 1'b0;
-    end else begin
+    else
       s3_valid_q <= s2_valid_q;
-      s3_confirm_q <= confirm;
-      s3_wrong_guess_q <= wrong_guess;
-      s3_kill_drop_q <= kill_drop;
-      s3_train_q <= kill_select(train_case);
-    end
 
   always_ff @(posedge clk) begin
+    s3_confirm_q <= confirm;
+    s3_wrong_guess_q <= wrong_guess;
+    s3_kill_drop_q <= kill_drop;
+    s3_train_q <= train;
     s3_entry <= s2_entry;
     s3_pc_index <= s2_pc_index;
     s3_counter <= trained_counter;
