@@ -37,6 +37,34 @@ placed setup timing misses by 150 ps. Misses stand in
 | static IR drop | 3% per rail | not run yet | |
 | layout rules (padding, reserved M6/M7 tracks, clock trunk) | no violation | padding and reserved tracks held by `scripts/check_floorplan.tcl` at placement; trunk not built yet | |
 
+## Open items
+
+- Placed setup timing at SS misses the 5% margin of the plan (see the table);
+  the cancel paths are the worst. The clock tree, routing, GDS, hand-off views
+  and the full sign-off run have not been built yet.
+- The design is about 75,000 placed cells at the smallest legal `ENTRIES`
+  (12), above the 50,000 of the requirements, because the ASAP7 mapping of the
+  dispatch readiness logic and the 20 scoreboard read ports is larger than the
+  plan's estimate.
+- A counter read across a carry into bit 32 (review case DR-10) is not
+  simulated; it stands in `signoff/pending`.
+- One control mutant survives: the reset of the bus history valid bits. Every
+  bus source is cleared at the first reset edge, so the history has emptied
+  long before the first dispatch after any legal reset, and no port shows the
+  difference; we found no test that could.
+- In a probe with resets shorter than the 128-cycle minimum, the ready-entry
+  assertion in `iq_queue` fired once (with and without that mutant). Resets
+  below the minimum are outside the specification, and the case was not
+  investigated further.
+- The Murphi pipeline model checks the replay rules at the plan's timing; the
+  S+3 entry update and the history-based scoreboard marks are covered by the
+  bench and the reference model only.
+- To keep every fourth M6 and M7 track free, the rails reach the M8/M9 mesh
+  through narrow M5 straps placed between reserved tracks, so the grid is not
+  on M8 and M9 alone.
+- Coverage, gate-level simulation, the four-state reset simulation, scan
+  stitching and the scan shift simulation are not run yet.
+
 Run records are in `runs/`. Timing figures before routing are estimates
 from placement parasitics, and every figure that involves the register files
 rests on their typical-only Liberty with the derate of the specification.
