@@ -800,10 +800,20 @@ routed design.
 Power grid
 ==========
 
-Signals use M1 to M7 and power uses M8 and M9. The standard cell rails on M1 and
-M2 are joined to the M8 and M9 mesh by via stacks, and each macro's M4 supply
-stripes are joined to the mesh by stacks. No strap runs on M6 or M7, and no
-stack lands on a reserved track.
+Signals use M1 to M7 and the mesh uses M8 and M9. No strap runs on M6 or M7,
+and no stack lands on a reserved track. A stack straight from a rail would land
+on a reserved M6 track for about 38% of the rails, so the rails are joined to
+the mesh in two steps:
+
+* narrow M5 straps (0.12 um, a pair every 4.608 um) cross the rails, centred
+  between two reserved M7 tracks;
+* narrow M8 straps at the same pitch, centred between two reserved M6 tracks,
+  meet the M5 straps by stacks that leave the reserved tracks open;
+* the M9 straps (1.2 um at 9.216 um) sit on the M8 straps.
+
+Each macro's M4 supply stripes meet the M5 straps. The M5 straps are the one
+place where supply metal lies below M8, and they are reported as a deviation
+from the plan's wording.
 
 The static IR-drop limit is 3% per rail, 18.9 mV at 0.63 V, at the power of the
 workload run. The macros are counted at 1.2 mW per 128x64 predictor macro and
