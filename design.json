@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "sdc/capua_iq_func.sdc",
-      "sdc/capua_iq_shift.sdc"
+      "sdc/capua_iq_func.sdc"
     ]
   },
   "goal": {
