@@ -45,3 +45,15 @@ second column.
      - not routed
      - 10,012
      - second_placement.rst
+   * - third-placement
+     - d205c9f
+     - placement with setup repair (3_6)
+     - 12
+     - 79,678 after synthesis, 84,475 placed
+     - -6.8 (global placement -107.2)
+     - -0.24 (global placement -46.7)
+     - 0.1 (ideal clocks)
+     - not measured
+     - not routed
+     - 10,799
+     - third_placement.rst

@@ -13,36 +13,36 @@ sit behind an AXI4-Lite slave on a clock of half the core frequency.
 
 ![Placed layout](runs/layout.png)
 
-The design is **not signed off**. It has reached placement with setup repair;
-the clock tree, routing and the full sign-off run are the next work, and
-placed setup timing misses by 150 ps. Misses stand in
+The design is **not signed off**. It has reached placement with setup repair,
+within 7 ps of the core clock at the slow corner; the clock tree, routing and
+the full sign-off run are the next work. Misses stand in
 `signoff/pending` and `tb/pending`.
 
 ## Targets and results
 
 | target (specification) | limit | result | run, commit |
 | --- | --- | --- | --- |
-| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, signoff `--only lock,design,bench`, 06c18aa |
+| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, signoff `--only lock,design,bench,mutants`, d205c9f |
 | confirmed issues per cycle, burst | at least 8 | 8.0 | same |
 | gap between dependent single-cycle issues | at most 1 cycle | 1 | same |
 | dispatch to issue, ready sources | at most 6 edges | 5 | same |
-| bench runs on RTL | all pass | 9 of 9 | same |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (4 survivors listed) | signoff `--only mutants`, 06c18aa |
-| core clock `clk` | 1176 ps at SS, 5% OCV, 35 ps uncertainty | setup WNS -150.5 ps, TNS -50.5 ns after placement repair, ideal clocks (open) | run `second-placement`, cc06611 |
-| AXI clock `aclk` | 2352 ps, synchronous | met after placement repair | same |
-| cells | about 50,000 placed | 75,435 placed (71,237 after synthesis) at `ENTRIES` = 12, the smallest legal size | same |
-| outline | 1.6:1, 46% starting utilisation | core 207.36 x 129.60 um, die 211.68 x 133.92 um, 44.8% at the floorplan, 47.1% placed | same |
-| SLVT share | at most 28% of cells | 13.7% after placement repair | same |
+| bench runs on RTL | all pass | 9 of 9 | signoff `--only lock,design,bench,mutants`, d205c9f |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (one more of each proved equivalent) | signoff `--only lock,design,bench,mutants`, d205c9f |
+| core clock `clk` | 1176 ps at SS, 5% OCV, 35 ps uncertainty | setup WNS -6.8 ps, TNS -0.24 ns after placement repair, ideal clocks (open until routed) | run `third-placement`, d205c9f |
+| AXI clock `aclk` | 2352 ps, synchronous | met after placement repair | run `third-placement`, d205c9f |
+| cells | about 50,000 placed | 84,475 placed (79,678 after synthesis) at `ENTRIES` = 12, the smallest legal size | run `third-placement`, d205c9f |
+| outline | 1.6:1, 46% starting utilisation | core 210.82 x 131.76 um, 48.4% placed; follows synthesis until RTL freeze | run `third-placement`, d205c9f |
+| SLVT share | at most 28% of cells | 13.6% after placement repair | run `third-placement`, d205c9f |
 | hold at FF, 8 ps uncertainty | no violation | not judged before the clock tree | |
 | static IR drop | 3% per rail | not run yet | |
 | layout rules (padding, reserved M6/M7 tracks, clock trunk) | no violation | padding and reserved tracks held by `scripts/check_floorplan.tcl` at placement; trunk not built yet | |
 
 ## Open items
 
-- Placed setup timing at SS misses the 5% margin of the plan (see the table);
-  the cancel paths are the worst. The clock tree, routing, GDS, hand-off views
-  and the full sign-off run have not been built yet.
-- The design is about 75,000 placed cells at the smallest legal `ENTRIES`
+- Placed setup timing at SS is within 7 ps, with ideal clocks. The clock tree,
+  routing, GDS, hand-off views and the full sign-off run have not been built
+  yet.
+- The design is about 84,000 placed cells at the smallest legal `ENTRIES`
   (12), above the 50,000 of the requirements, because the ASAP7 mapping of the
   dispatch readiness logic and the 20 scoreboard read ports is larger than the
   plan's estimate.
