@@ -1112,6 +1112,15 @@ package iq_bench_pkg;
         default: return m16.counter(n);
       endcase
     endfunction
+
+    function bit [1:0] predictor_counter(int slot, bit [11:0] index);
+      case (size)
+        12: return m12.predictor_counter(slot, index);
+        20: return m20.predictor_counter(slot, index);
+        24: return m24.predictor_counter(slot, index);
+        default: return m16.predictor_counter(slot, index);
+      endcase
+    endfunction
   endclass
 
   // ONE BENCH: MODEL, AGENTS AND CHECKS, ADVANCED ONE CLK EDGE AT A TIME

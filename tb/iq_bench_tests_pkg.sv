@@ -735,6 +735,87 @@ package iq_bench_tests_pkg;
       drain();
     endtask
 
+    // C compares its early source and guesses wrong, so it swaps and waits on
+    // the late source, which is broadcast d cycles after the early one and
+    // so after the swap. The late source is a load writeback, or an operation
+    // on queue 3 that this writeback wakes. An index trained towards src1
+    // makes C compare src1 first. The early load uses the other pipe than C,
+    // because a writeback stops the picker of its own load queue for a cycle.
+    // Waiting consumers of load H fill the lower wakeup entries, so C takes
+    // entry "fillers". Loads K6 and K7, chosen by "kills", are cancelled in
+    // C's swap cycle.
+    task late_source_case(int queue, bit src1_first, bit late_op, int d, int fillers = 0, bit [1:0] kills = 2'b00);
+      bench_op early = missed_load(queue == 6 ? 7 : 6, "early");
+      bench_op late = missed_load(queue == 6 ? 6 : 7, "late");
+      bench_op h = missed_load(7, "H");
+      bench_op v0 = missed_load(6, "V0");
+      bench_op v1 = missed_load(7, "V1");
+      bench_op k6 = missed_load(6, "K6");
+      bench_op k7 = missed_load(7, "K7");
+      bench_op producer = op_on(3, 1'b1, "late producer");
+      bench_op c = op_on(queue, 1'b1, "C");
+      bit [47:0] guesses;
+      int t;
+
+      // trained index and parked loads
+      if (src1_first) begin
+        train_index(12'h2c5);
+        if (model.predictor_counter(0, 12'h2c5) > 2'd1)
+          fail("index 2c5 still predicts src2");
+        c.predict(12'h2c5);
+      end
+      send(early, late);
+      send(h, v0, v1);
+      wait_left(early);
+      wait_left(late);
+      wait_left(h);
+      wait_left(v0);
+      wait_left(v1);
+      wait_cycle(v1.cancel_cycle + 1);
+
+      // fillers, cancelled loads and C
+      for (int k = 0; k < fillers; k++) begin
+        bench_op filler = op_on(queue, 1'b1, "filler");
+        filler.depend(1, h);
+        send(filler);
+      end
+      producer.depend(1, late);
+      c.depend(src1_first ? 0 : 1, early);
+      c.depend(src1_first ? 1 : 0, late_op ? producer : late);
+      if (late_op)
+        send(producer, c);
+      else
+        send(c);
+      k6.depend(1, v0);
+      k7.depend(1, v1);
+      if (kills[0])
+        send(k6);
+      if (kills[1])
+        send(k7);
+      settle();
+
+      // C is picked a cycle after the early writeback and swaps three cycles
+      // later. A K load is picked two cycles after its V writeback and is
+      // cancelled six cycles after that.
+      guesses = model.counter(5);
+      t = cycle + 2;
+      lsu.free_writeback(v0, kills[0] ? t : t + 40);
+      lsu.free_writeback(v1, kills[1] ? t : t + 40);
+      lsu.free_writeback(early, t + 4);
+      lsu.free_writeback(late, t + 4 + d);
+      wait_left(c);
+      if (model.counter(5) == guesses)
+        fail($sformatf("%s made no wrong guess", c.name()));
+      $display("late source case queue %0d src1 first %0d op %0d d %0d entry %0d kills %0d: wb early %0d late %0d, cancels %0d %0d, C left %0d",
+               queue, src1_first, late_op, d, fillers, kills, early.writeback_cycle, late.writeback_cycle, k6.cancel_cycle, k7.cancel_cycle, c.leave_cycle);
+
+      // release
+      lsu.free_writeback(k6, cycle + 1);
+      lsu.free_writeback(k7, cycle + 2);
+      lsu.free_writeback(h, cycle + 3);
+      drain();
+    endtask
+
     // Ready operations arrive while older woken entries hold the picker, so
     // they overflow the ready entries into wakeup entries
     task ready_overflow_case();
@@ -783,6 +864,15 @@ package iq_bench_tests_pkg;
       for (int hold = 1; hold <= 4; hold++)
         held_group_case(hold, 12'h155, 12'h9a3);
       ready_overflow_case();
+      for (int queue = 0; queue < 8; queue++)
+        for (int src1_first = 0; src1_first < 2; src1_first++) begin
+          late_source_case(queue, src1_first[0], 1'b0, 5);
+          late_source_case(queue, src1_first[0], 1'b0, 9);
+          late_source_case(queue, src1_first[0], 1'b1, 6);
+          for (int kills = 0; kills < 4; kills++)
+            for (int fillers = 0; fillers < 4; fillers++)
+              late_source_case(queue, src1_first[0], 1'b0, 6, fillers, 2'(kills));
+        end
       read_counters();
       drain();
       ports.final_check();
@@ -1322,7 +1412,11 @@ package iq_bench_tests_pkg;
     task run();
       @(negedge bench.clk);
       $display("capua_iq_tb: test %s", test_name);
-      cycle_limit = test_name == "random_a" || test_name == "random_b" ? 12000 : 9000;
+      cycle_limit = 9000;
+      if (test_name == "random_a" || test_name == "random_b")
+        cycle_limit = 12000;
+      if (test_name == "dispatch_cases")
+        cycle_limit = 30000;
       case (test_name)
         "workload": run_workload();
         "random_a": run_random(6000, 1'b0);
