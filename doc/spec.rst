@@ -1111,10 +1111,11 @@ a burst figure. The expected values from the pipeline are 6, 8, 1 and 5.
 Open points
 ===========
 
-* The outline follows the synthesized area until RTL freeze. At 12 entries it
-  is a core of 207.36 x 129.60 um in a die of 211.68 x 133.92 um (44.8% of the
-  core at the start, because the height snaps up to the 2.16 um grid), and it is
-  frozen through ``CORE_SIZE`` at RTL freeze.
+* The outline follows the synthesized area until RTL freeze. At 12 entries,
+  with the kill selects kept as their own cells, it is a core of
+  210.82 x 131.76 um in a die of 215.14 x 136.08 um (the height snaps up to the
+  2.16 um grid, so the start is a little under 46%), and it is frozen through
+  ``CORE_SIZE`` at RTL freeze.
 * The cell power of the workload run, and so the IR-drop margin, is not known
   before the first placement.
 * The results of the protocol and pipeline models, and what each leaves out,
