@@ -7,7 +7,7 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 
 export NUM_CORES
 
-.PHONY: all lint function bench model synth floorplan place cts route finish global-place early check-floorplan picture ci clean
+.PHONY: all lint function coverage four-state entries bench model synth floorplan place cts route finish global-place early check-floorplan picture signoff ci clean
 
 all: place
 
@@ -19,7 +19,16 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+coverage:
+	signoff run $(CONFIG) -j $(NUM_CORES) --only coverage --out $(BUILD)/signoff/coverage
+
+four-state:
+	bash scripts/xcheck_sim.sh --out $(BUILD)/xcheck
+
+entries:
+	bash scripts/entries_sim.sh --out $(BUILD)/entries
 
 model:
 	bash protocol/run.sh $(BUILD)/protocol
@@ -39,9 +48,16 @@ picture:
 	ODB=$(or $(ODB),$(RESULTS)/3_3_place_gp.odb) DEF=$(BUILD)/picture.def openroad -exit -no_init scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture.def runs/layout.png
 
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and own checks
+signoff: finish
+	$(MAKE) views
+	BUILD=$(BUILD) bash scripts/signoff.sh
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views
+include scripts/views.mk

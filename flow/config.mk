@@ -31,6 +31,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # DFFHQx4 is barred because it has no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Sign-off gives the figures, so the flow's per-stage metrics reports are skipped.
+export SKIP_REPORT_METRICS = 1
+
+# SCAN
+# Flops become scan flops after the floorplan and are stitched after global placement. The scan
+# enable stays free in the flow's constraints, so that shift paths are repaired for hold too.
+export SCAN_SHIFT_TIMED = 1
+
 # SYNTHESIS
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 # The SAT-based sharing pass ran for over 20 minutes on the kill-case muxes without result.
@@ -45,6 +53,7 @@ export CORE_MARGIN = 2.16
 # Frozen outline at RTL freeze, core width and height in um; empty while it follows synthesis
 export CORE_SIZE ?=
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -69,7 +78,7 @@ export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_timing.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # Setup repair after detailed placement, ahead of the tree, so that the cancel fanout is buffered
@@ -79,10 +88,15 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair_timing.tcl
 
 # CLOCK TREE
 # Port budgets follow the tree, so the SDC is read again once the tree is built.
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+
+# FINISHING
+# The register files have no layout, so they stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

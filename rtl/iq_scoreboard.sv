@@ -31,6 +31,8 @@ module iq_scoreboard
   // PORT DECODE
   // Every port tag is decoded into two one-hot halves, so a bit needs only a
   // two-input product per port and a read is an AND-OR rather than a mux tree.
+  // The valid selects the low half rather than being shifted, so that an unknown tag on an idle
+  // port stays out of the table in four-state simulation.
   logic [HALF-1:0] set_low [SETS];
   logic [HALF-1:0] set_high [SETS];
   logic [HALF-1:0] clear_low [CLEARS];
@@ -40,11 +42,11 @@ module iq_scoreboard
 
   always_comb begin
     for (int p = 0; p < SETS; p++) begin
-      set_low[p] = HALF'(set_valid[p]) << set_tag[p*TAG_W +: HALF_W];
+      set_low[p] = set_valid[p] ? HALF'(1) << set_tag[p*TAG_W +: HALF_W] : '0;
       set_high[p] = HALF'(1) << set_tag[p*TAG_W + HALF_W +: HALF_W];
     end
     for (int p = 0; p < CLEARS; p++) begin
-      clear_low[p] = HALF'(clear_valid[p]) << clear_tag[p*TAG_W +: HALF_W];
+      clear_low[p] = clear_valid[p] ? HALF'(1) << clear_tag[p*TAG_W +: HALF_W] : '0;
       clear_high[p] = HALF'(1) << clear_tag[p*TAG_W + HALF_W +: HALF_W];
     end
     for (int p = 0; p < READS; p++) begin

@@ -17,8 +17,11 @@ if {$::clock_tree_built} {
 }
 
 # MODE
-# Functional mode: scan shift off, which also holds the test enable of every clock gate low.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds scan shift off, and with it the test enable of every clock gate. The flow
+# leaves the enable free instead (SCAN_SHIFT_TIMED), so that the shift paths get hold repair too.
+if {![info exists ::env(SCAN_SHIFT_TIMED)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 # Timing views are written without a driver or load on the clock ports, which would otherwise be

@@ -1,0 +1,288 @@
+============================
+Capua-IQ integration notes
+============================
+
+Capua-IQ is the integer and memory issue scheduler of one server core, a
+tag-elimination issue queue with last-operand prediction. It is delivered to
+the chip as one flat hard block, ``capua_iq``, in ASAP7 for 850 MHz at the slow
+corner. Inside it are the scheduler logic and 14 register-file macros: six
+``fakeregfile_128x64`` predictor copies along the north edge and eight
+``fakeregfile_32x46`` payload memories along the south edge. Rename connects on
+the north edge, the integer execution ports and the load writeback on the south
+edge, the load/store unit on the east edge and an AXI4-Lite master on the west
+edge. The ports and their transfer rules are given in the Capua-IQ interface
+specification, and the behaviour behind them in the Capua-IQ specification.
+
+Delivered views
+===============
+
+All views are written by ``make views`` from the final database of the flow
+(``6_final.odb``) into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - content
+   * - ``capua_iq.gds``
+     - the flow's final layout, unchanged. The register files are empty cells
+       (see Register files).
+   * - ``capua_iq.lef``
+     - abstract of class BLOCK. Signal pins on their own layers, supply pins on
+       the M9 straps, and the block's shapes on M1 to M9 as obstructions, with
+       the reserved M6 and M7 tracks open.
+   * - ``capua_iq_slow.lib``, ``capua_iq_fast.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C).
+   * - ``capua_iq.v``
+     - netlist without taps, fillers and decaps.
+   * - ``capua_iq_slow.spef``, ``capua_iq_fast.spef``
+     - parasitics extracted from the routed block.
+   * - ``capua_iq_func.sdc``, ``capua_iq_shift.sdc``
+     - the block's constraints in each mode, as written by OpenSTA.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - notes
+   * - ``clk``
+     - 850 MHz (1176 ps)
+     - 100 MHz
+     - core clock, pin at the centre of the north edge
+   * - ``aclk``
+     - 425 MHz (2352 ps)
+     - 100 MHz
+     - AXI4-Lite clock on the west edge, divided from ``clk`` upstream
+       and synchronous to it
+
+``aclk`` must rise with every other rising edge of ``clk``. Both clocks are
+timed as one synchronous pair from the same source edges, and every crossing
+between them is a single-cycle path of ``clk``, so the chip must balance the two
+trees against each other. Nothing in the block is asynchronous. In scan shift
+both clocks run at 100 MHz with the same edges, so the chip must then clock
+``aclk`` like ``clk``.
+
+The constraints use 35 ps setup and 8 ps hold uncertainty and 5% OCV on cells,
+nets and clock. The clock trees of the block are built and propagated in every
+view, and the timing models carry their insertion delay as clock tree path arcs
+on ``clk`` and ``aclk``.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
+are synchronous and active low, and each clears its own domain only. ``rst_n``
+must be held low for at least 128 ``clk`` cycles, because the predictor is
+swept row by row during reset, and ``aresetn`` for at least 2 ``aclk`` cycles.
+The reset pipeline and what each reset clears are given in the Capua-IQ
+specification, section Resets.
+
+Port budgets
+============
+
+Budgets are the delays outside the block in ``func`` mode at SS. They count
+from the mean clock arrival at the block's registers, so the block's insertion
+delay lies outside them. The written SDC names the register closest to that
+mean as the reference pin of each delay. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+     - edge
+   * - ``disp_*`` inputs, the predictor index included
+     - ``clk``
+     - 530
+     -
+     - north
+   * - ``disp_ready``, ``disp_credit``
+     - ``clk``
+     -
+     - 765
+     - north
+   * - ``iss_*``
+     - ``clk``
+     -
+     - 470
+     - south
+   * - ``wb_*``
+     - ``clk``
+     - 590
+     -
+     - south
+   * - ``lsu_*`` (``lsu_cancel`` in, issue ports 6 and 7 out)
+     - ``clk``
+     - 765
+     - 765
+     - east
+   * - ``axi_*``, ``aresetn``
+     - ``aclk``
+     - 940
+     - 940
+     - west
+   * - ``rst_n``
+     - ``clk``
+     - 765
+     -
+     - north
+   * - ``scan_en``, ``scan_in``
+     - ``clk``
+     - 765
+     -
+     - west
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 765
+     - west
+
+Inputs are modelled as driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF,
+and each output drives 10 fF. ``lsu_cancel`` is used in the cycle in which it
+arrives, and its paths end at the ready bits of the queue entries. In ``shift``
+mode each port has 4000 ps of the 10 ns period.
+
+Pins
+====
+
+North and south pins are on M5 and east and west pins on M4, each on a track of
+its layer and 0.192 um deep from the block edge.
+
+* North: the dispatch slots 0 to 5 from west to east, each with its predictor
+  index, and ``clk``, ``rst_n``, ``disp_ready`` and ``disp_credit`` at the
+  centre.
+* South: ``iss_*`` ports 0 to 5 under their queue columns, ``wb_*`` at the
+  centre.
+* East: ``lsu_*`` of pipe 0 in the lowest quarter and of pipe 1 in the quarter
+  above it, ``lsu_cancel`` at the middle of the edge.
+* West: ``aclk``, ``aresetn`` and ``axi_*`` in the middle of the edge,
+  ``scan_en`` and ``scan_in`` in the top quarter, ``scan_out`` in the bottom
+  quarter.
+
+Power and reserved tracks
+=========================
+
+The block uses M1 to M7 for signals and takes its supply on M9. ``VDD`` and
+``VSS`` are the M9 straps (1.2 um wide, each net at a 9.216 um pitch), which the
+abstract gives as the supply pins. Below them the grid has M8 straps, narrow M5
+straps and the M1 and M2 rails, and each macro's M4 stripes meet the M5 straps.
+No strap runs on M6 or M7, and the stacks between M5 and M8 stand midway
+between two reserved tracks. The M8 and M9 straps appear in the abstract as
+obstructions too.
+
+Every fourth M6 and M7 track is reserved for chip routing across the block.
+These are the tracks 0, 4, 8 and so on of each grid, counted from the first
+track of the die (M6 horizontal and M7 vertical, both at a 64 nm pitch with the
+first track at 16 nm), inside the core. The flow keeps them free with routing
+obstructions, which are left out of the abstract. The abstract is written with
+the block's real shapes (``write_abstract_lef -bloat_factor 0``), because the
+tool's default merges shapes across gaps narrower than twenty track pitches and
+would close the reserved ones once M6 and M7 carry wires. Each written abstract is checked: no obstruction or pin shape
+may come closer to a minimum-width wire on a reserved track than the layer's
+minimum spacing, over the whole width of the block. ``make views-lef`` fails
+otherwise.
+
+The static IR-drop limit is 3% per rail. The block's own drop is given below,
+and the chip's grid must keep its share within the rest.
+
+Register files
+==============
+
+The kit ships the register files with a LEF and a typical Liberty view only,
+with no layout and no power model. In the GDS each of the 14 macros is an empty
+cell under its master name (``fakeregfile_128x64``, ``fakeregfile_32x46``), so
+they stay black boxes. Chip DRC and LVS must treat them as such.
+
+Their timing arcs are scaled in the constraints by the kit's own flop ratio
+between TT and each corner, with the OCV on top (1.510 late and 0.900 early at
+SS, 1.100 late and 0.698 early at FF). Every figure that rests on these macros
+is an estimate.
+
+Scan
+====
+
+Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``) in one of 16 chains,
+balanced to within one flop. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, whose last stage is the buffer ``scan_out_buffer_<i>``. The
+macros are not in the chains.
+
+* ``scan_en`` = 1 shifts every chain and opens every clock gate through its test
+  enable. ``scan_en`` must be 0 in functional operation.
+* ``SDFH`` has only an inverted output, so each stage inverts the shifted bit. A
+  chain with an odd number of flops delivers its input inverted.
+* The ``aclk`` flops come first in the stitch order, so one chain passes from
+  ``aclk`` flops to ``clk`` flops. A lockup latch ``scan_lockup_<chain>``
+  (``DLLx1_ASAP7_75t_L``, transparent while its clock is low) on the launching
+  ``aclk`` flop's clock sits at that point.
+
+Timing views
+============
+
+The views are written by OpenROAD from the final database, one session for each
+file.
+
+* Parasitics are extracted by OpenRCX with the kit's rules. The rules hold one
+  process corner, so the slow and fast SPEF carry the same resistance and
+  capacitance.
+* Each timing model is written in a session with only that corner's libraries
+  (LVT and SLVT, and the register files' typical view). With both corners loaded
+  the fast model would get the slow corner's clock-to-output delays, which hides
+  hold misses at the chip.
+* The models are written with ``write_timing_model`` from the functional
+  constraints, with the clock tree marked as built, ``scan_en`` held at 0, the
+  macro derates of that corner and no driving cell on the clock ports. A
+  driving cell there would be counted into every arc of the model.
+* The models cover the functional mode only. Shift timing at the chip must use
+  the netlist with its SPEF and ``capua_iq_shift.sdc``.
+* The SDC files are the block's constraints after OpenSTA has read them on the
+  final database with both corners loaded. They are self-contained, with the
+  reference registers resolved, and ``capua_iq_func.sdc`` holds ``scan_en`` at 0.
+  One file serves both corners, so its macro derates are 1.510 late and 0.698
+  early.
+
+Status
+======
+
+The block is not signed off. Until a sign-off run of the delivered database
+passes, its misses stand in ``signoff/pending`` with their figures, and the
+figures below are entered from that run. The views written before routing was
+complete used placement estimates in place of extraction and serve for trials
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - block outline (um)
+     - *to be entered*
+   * - placed cells
+     - *to be entered*
+   * - setup WNS and TNS, ``func`` at SS (ps)
+     - *to be entered*
+   * - hold WNS, ``func`` at FF (ps)
+     - *to be entered*
+   * - setup and hold WNS, ``shift`` (ps)
+     - *to be entered*
+   * - scan flops and chain lengths
+     - *to be entered*
+   * - reserved tracks checked in the abstract (M6, M7)
+     - *to be entered*
+   * - static IR drop, ``VDD`` and ``VSS``
+     - *to be entered*
+   * - DRC, LVS and antenna
+     - *to be entered*
+   * - sign-off verdict
+     - *to be entered*

@@ -1,0 +1,40 @@
+#!/bin/bash
+# Sign-off of the routed design: the sign-off command in full, then the project's own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+export NUM_CORES=${NUM_CORES:-8}
+CONFIG=signoff/capua_iq.toml
+RESULTS=$BUILD/flow/results/asap7/capua_iq/base
+OUT=$BUILD/signoff
+mkdir -p "$OUT"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    echo "=== $name: passed"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAILED (log $OUT/$name.log)"
+    tail -5 "$OUT/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# SIGN-OFF COMMAND
+step signoff signoff run $CONFIG -j "$NUM_CORES" --out "$OUT/capua_iq"
+tail -1 "$OUT/signoff.log"
+
+# OWN CHECKS
+step scan_shift bash scripts/scan_shift_sim.sh "$RESULTS/6_final.v" "$BUILD/scan_shift"
+step layout_rules openroad -exit -no_init -threads "$NUM_CORES" scripts/check_layout.tcl
+step four_state bash scripts/xcheck_sim.sh --out "$BUILD/xcheck"
+step entries bash scripts/entries_sim.sh --out "$BUILD/entries"
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

@@ -1,0 +1,30 @@
+# Timing groups from output ports in the kit's libraries
+suppress_message STA 1212
+
+define_corners slow fast
+foreach file $::env(VIEWS_SLOW_LIBS) {
+  read_liberty -corner slow $file
+}
+foreach file $::env(VIEWS_FAST_LIBS) {
+  read_liberty -corner fast $file
+}
+read_db $::env(VIEWS_ODB)
+read_spef -corner slow $::env(VIEWS_SLOW_SPEF)
+read_spef -corner fast $::env(VIEWS_FAST_SPEF)
+
+# CONSTRAINTS
+# The mode's own constraints after the tree, with drivers on every input. SCAN_SHIFT_TIMED, which
+# the flow exports, would leave scan_en free in the functional mode.
+unset -nocomplain ::env(SCAN_SHIFT_TIMED) ::env(TIMING_VIEWS)
+set ::clock_tree_built 1
+source $::env(VIEWS_MODE_SDC)
+write_sdc -no_timestamp $::env(VIEWS_SDC)
+
+# SCAN ENABLE
+set scan_en [dict get {func 0 shift 1} $::env(VIEWS_MODE)]
+set file [open $::env(VIEWS_SDC)]
+set written [read $file]
+close $file
+if {![regexp "set_case_analysis $scan_en \[^\n\]*scan_en" $written]} {
+  error "$::env(VIEWS_SDC) does not hold scan_en at $scan_en"
+}

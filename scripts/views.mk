@@ -1,0 +1,74 @@
+# HAND-OFF VIEWS
+# Written from the final database unless ODB names another one. A database without routing needs
+# VIEWS_PARASITICS=estimate, which is for trials only.
+FLOW_HOME ?= /opt/orfs/flow
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_ODB = $(or $(ODB),$(RESULTS)/6_final.odb)
+VIEWS_GDS = $(or $(GDS),$(RESULTS)/6_final.gds)
+VIEWS_PARASITICS ?= extract
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+VIEWS_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
+# The corners' library lists come from the flow's own settings.
+views_flow_libs = $(or $(filter %.lib %.lib.gz,$(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/Makefile.flow print-$(1))),\
+  $(error The flow gives no $(1)))
+VIEWS_LIBS_slow = $(call views_flow_libs,SLOW_LIB_FILES)
+VIEWS_LIBS_fast = $(call views_flow_libs,FAST_LIB_FILES)
+
+VIEWS_CORNERS = slow fast
+VIEWS_MODES = func shift
+VIEWS_SPEF_FILES = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/capua_iq_$(corner).spef)
+VIEWS_SDC_FILES = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/capua_iq_$(mode).sdc)
+
+.PHONY: views views-gds views-lef views-lib-slow views-lib-fast views-netlist views-spef views-sdc
+views: views-gds views-lef views-lib-slow views-lib-fast views-netlist views-spef views-sdc
+views-gds: $(VIEWS_DIR)/capua_iq.gds
+views-lef: $(VIEWS_DIR)/capua_iq.lef
+views-lib-slow: $(VIEWS_DIR)/capua_iq_slow.lib
+views-lib-fast: $(VIEWS_DIR)/capua_iq_fast.lib
+views-netlist: $(VIEWS_DIR)/capua_iq.v
+views-spef: $(VIEWS_SPEF_FILES)
+views-sdc: $(VIEWS_SDC_FILES)
+
+# Each view is written under a temporary name and renamed once its script has passed.
+$(VIEWS_DIR)/capua_iq.gds: $(VIEWS_GDS)
+	mkdir -p $(@D)
+	cp $< $@.part
+	mv $@.part $@
+
+$(VIEWS_DIR)/capua_iq.lef: $(VIEWS_ODB) scripts/view_lef.tcl scripts/view_lef_check.tcl
+	mkdir -p $(@D)/logs
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@.part \
+	  $(VIEWS_OPENROAD) -log $(@D)/logs/lef.log scripts/view_lef.tcl
+	mv $@.part $@
+
+$(VIEWS_DIR)/capua_iq.v: $(VIEWS_ODB) scripts/view_netlist.tcl
+	mkdir -p $(@D)/logs
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$@.part \
+	  $(VIEWS_OPENROAD) -log $(@D)/logs/netlist.log scripts/view_netlist.tcl
+	mv $@.part $@
+
+$(VIEWS_SPEF_FILES): $(VIEWS_DIR)/capua_iq_%.spef: $(VIEWS_ODB) scripts/view_spef.tcl
+	mkdir -p $(@D)/logs
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$@.part \
+	  VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
+	  VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc \
+	  $(VIEWS_OPENROAD) -log $(@D)/logs/spef_$*.log scripts/view_spef.tcl
+	mv $@.part $@
+
+# One session a corner, with only that corner's libraries loaded.
+$(VIEWS_DIR)/capua_iq_slow.lib $(VIEWS_DIR)/capua_iq_fast.lib: $(VIEWS_DIR)/capua_iq_%.lib: \
+  $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) sdc/capua_iq_func.sdc scripts/view_lib.tcl
+	mkdir -p $(@D)/logs
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< \
+	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc VIEWS_LIB=$@.part \
+	  $(VIEWS_OPENROAD) -log $(@D)/logs/lib_$*.log scripts/view_lib.tcl
+	mv $@.part $@
+
+$(VIEWS_SDC_FILES): $(VIEWS_DIR)/capua_iq_%.sdc: sdc/capua_iq_%.sdc $(VIEWS_SPEF_FILES) $(VIEWS_ODB) scripts/view_sdc.tcl
+	mkdir -p $(@D)/logs
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_SDC=$@.part \
+	  VIEWS_SLOW_LIBS="$(VIEWS_LIBS_slow)" VIEWS_FAST_LIBS="$(VIEWS_LIBS_fast)" \
+	  VIEWS_SLOW_SPEF=$(VIEWS_DIR)/capua_iq_slow.spef VIEWS_FAST_SPEF=$(VIEWS_DIR)/capua_iq_fast.spef \
+	  $(VIEWS_OPENROAD) -log $(@D)/logs/sdc_$*.log scripts/view_sdc.tcl
+	mv $@.part $@
