@@ -1,4 +1,5 @@
 BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW_BUILD = $(BUILD)/flow
 RESULTS = $(FLOW_BUILD)/results/asap7/capua_iq/base
@@ -7,7 +8,7 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 
 export NUM_CORES
 
-.PHONY: all lint function coverage four-state entries bench model synth floorplan place cts route finish global-place early check-floorplan picture signoff ci clean
+.PHONY: all lint function coverage four-state entries bench model synth floorplan place cts route finish global-place early check-floorplan picture check-layout signoff ci clean
 
 all: place
 
@@ -47,6 +48,13 @@ check-floorplan: global-place
 picture:
 	ODB=$(or $(ODB),$(RESULTS)/3_3_place_gp.odb) DEF=$(BUILD)/picture.def openroad -exit -no_init scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture.def runs/layout.png
+
+# Layout rules, outline, pins, macros, SLVT share, skew and insertion delay on the final database
+check-layout:
+	ODB=$(abspath $(or $(ODB),$(RESULTS)/6_final.odb)) LAYOUT_REPORT=$(abspath $(BUILD))/check_layout.rpt \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl \
+	  RUN_LOG_NAME_STEM=check_layout
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and own checks

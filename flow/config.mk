@@ -50,8 +50,8 @@ export SYNTH_HIERARCHICAL = 0
 export TARGET_UTILIZATION = 46
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 2.16
-# Frozen outline at RTL freeze, core width and height in um; empty while it follows synthesis
-export CORE_SIZE ?=
+# Core width and height in um, frozen at RTL freeze
+export CORE_SIZE ?= 210.816 131.760
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
@@ -92,6 +92,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after the tree and at global route works on the worst fifth of the failing
+# endpoints. Most of the rest are clock gate enables, clocked early by the tree, which resizing
+# does not recover, and a full pass over them took hours.
+export TNS_END_PERCENT = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl

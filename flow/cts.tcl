@@ -1,50 +1,69 @@
-# REGISTER FILE CLOCKS
-# Each clock pin taken off before the tree joins the leaf net of its own clock whose driver is
-# nearest, so that the register file is clocked with the flops around it.
-proc ::leaf_nets_below {net} {
-  set leaves {}
-  set pending [list $net]
+# CLOCK TREE NETS
+# Nets of one clock below its port, reached through tree buffers only, with their depth in buffers
+proc ::tree_nets {port_name} {
+  set block [ord::get_db_block]
+  set depths {}
+  set pending [list [list [[$block findBTerm $port_name] getNet] 0]]
   while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
+    lassign [lindex $pending 0] net depth
     set pending [lrange $pending 1 end]
-    set drives_flops 0
-    foreach iterm [$current getITerms] {
+    dict set depths $net $depth
+    foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match *BUF* [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-          continue
-        }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![dict exists $depths $output]} {
+        lappend pending [list $output [expr {$depth + 1}]]
       }
-      if {[string match SDFH* [$master getName]]} { set drives_flops 1 }
     }
-    if {$drives_flops} { lappend leaves $current }
   }
-  return $leaves
+  return $depths
 }
 
-foreach entry $::macro_clock_pins {
-  lassign $entry iterm net
-  lassign [$iterm getAvgXY] found pin_x pin_y
+proc ::drives_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ::nearest_net {nets x y} {
   set best ""
   set best_distance 0
-  foreach leaf [::leaf_nets_below $net] {
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [$driver getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
+        set best $net
         set best_distance $distance
       }
     }
   }
-  if {$best eq ""} { set best $net }
+  return [list $best $best_distance]
+}
+
+# Leaf nets drive flops
+set block [ord::get_db_block]
+set leaves {}
+dict for {net depth} [::tree_nets clk] {
+  if {[::drives_flops $net]} { lappend leaves $net }
+}
+
+# REGISTER FILE CLOCKS
+# Each clock pin taken off before the tree joins the nearest leaf net of its clock, so that the
+# register file is clocked with the flops around it.
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [::nearest_net $leaves $pin_x $pin_y] best distance
   $iterm connect $best
   puts [format "Register file pin %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    [[$iterm getMTerm] getName] [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -53,7 +72,28 @@ foreach entry $::macro_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
-report_clock_skew
+
+# ACLK INSERTION DELAY
+# aclk clocks a tenth of the registers, so its tree comes out some 300 ps shorter than that of clk.
+# Buffers at its root bring its mean arrival to that of clk, so that the paths between the two
+# clocks need no hold repair and the shift chains cross without skew.
+set clk_arrival [mean_clock_arrival clk slow]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set aclk_pin [[ord::get_db_block] findBTerm aclk]
+set aclk_location [list [expr {[[$aclk_pin getBBox] xMin] / double($units) + 2.0}] \
+  [expr {[[$aclk_pin getBBox] yMin] / double($units)}]]
+set stage 0
+while {$clk_arrival - [mean_clock_arrival aclk slow] > 10 && $stage < 40} {
+  insert_buffer -net aclk -buffer_cell BUFx2_ASAP7_75t_L -location $aclk_location \
+    -buffer_name aclk_delay_$stage -net_name aclk_delay_$stage
+  estimate_parasitics -placement
+  incr stage
+}
+puts [format "aclk delayed by %d buffers: mean arrival %.1f ps against %.1f ps for clk" $stage \
+  [mean_clock_arrival aclk slow] $clk_arrival]
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+report_clock_latency
 
 # REPAIR
 repair_timing_helper

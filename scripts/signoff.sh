@@ -32,7 +32,7 @@ tail -1 "$OUT/signoff.log"
 
 # OWN CHECKS
 step scan_shift bash scripts/scan_shift_sim.sh "$RESULTS/6_final.v" "$BUILD/scan_shift"
-step layout_rules openroad -exit -no_init -threads "$NUM_CORES" scripts/check_layout.tcl
+step layout_rules make --no-print-directory check-layout BUILD="$BUILD"
 step four_state bash scripts/xcheck_sim.sh --out "$BUILD/xcheck"
 step entries bash scripts/entries_sim.sh --out "$BUILD/entries"
 
