@@ -687,11 +687,17 @@ Hold is checked at the fast corner with 8 ps uncertainty in both modes.
 Scan and clock gating
 =====================
 
-Every flop is in one of 16 scan chains, balanced to within one flop (about 750
-flops each at the estimate). Where a chain passes between ``aclk`` and ``clk``
-flops, a lockup latch is inserted. The scan ports stand in the RTL
-unconnected, and the chains are stitched after placement in the placed order.
-The macros are not in the chains.
+Every flop is in one of 16 scan chains, balanced to within one flop. The 9,388
+flops of the design at 12 entries give twelve chains of 587 and four of 586.
+After the floorplan every flop becomes the kit's SDFH of the same drive, which
+has only an inverted output, so each stage of a chain inverts the shifted data.
+After global placement the chains are stitched by location, in a serpentine
+over horizontal bands, with the ``aclk`` flops first in the order. One chain
+therefore passes from ``aclk`` to ``clk`` flops, and a lockup latch (DLLx1, on
+the clock of the launching flop, open while that clock is low) sits at that
+point. Each ``scan_out`` bit is driven by a buffer from the last flop of its
+chain. The scan ports stand in the RTL with the outputs tied low until
+stitching. The macros are not in the chains.
 
 Clocks are gated only through ``iq_clock_gate``, which wraps the kit's ICGx1
 with its test enable driven by ``scan_en``, so every flop shifts in ``shift``
@@ -1026,8 +1032,11 @@ The outline follows from the estimate.
 
 Padding of one site on each side of about 30,000 padded cells and the 2 um
 macro halos take a further 900 um² and 2,000 um², so the rows outside the halos
-are filled to about 49%. These are estimates from the unit table. The outline
-is fixed at RTL freeze from the first synthesis and does not change after.
+are filled to about 49%. These are estimates from the unit table.
+
+The outline was fixed at RTL freeze from the synthesis at 12 entries: a core of
+210.816 x 131.760 um in a die of 215.136 x 136.080 um, with the height on the
+2.16 um grid. It does not change after.
 
 Pins
 ----
@@ -1111,11 +1120,8 @@ a burst figure. The expected values from the pipeline are 6, 8, 1 and 5.
 Open points
 ===========
 
-* The outline follows the synthesized area until RTL freeze. At 12 entries,
-  with the kill selects kept as their own cells, it is a core of
-  210.82 x 131.76 um in a die of 215.14 x 136.08 um (the height snaps up to the
-  2.16 um grid, so the start is a little under 46%), and it is frozen through
-  ``CORE_SIZE`` at RTL freeze.
+* The RTL is frozen. A later change needs a reason from a report, a review or a
+  failing test, and the run record that gives it.
 * The cell power of the workload run, and so the IR-drop margin, is not known
   before the first placement.
 * The results of the protocol and pipeline models, and what each leaves out,
