@@ -256,7 +256,8 @@ proc set_placement_padding {args} {
   real_set_placement_padding {*}$args
 }
 foreach hook {PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL} {
-  if {![info exists ::env($hook)] || [file tail $::env($hook)] ne "padding.tcl"} {
+  if {![info exists ::env($hook)] || ([file tail $::env($hook)] ne "padding.tcl" &&
+      ![regexp {source \S*/padding\.tcl} [read [open $::env($hook)]]])} {
     fail padding/$hook "the padding hook is not set"
   }
 }
@@ -292,6 +293,78 @@ if {$legal} {
     }
   }
 }
+
+# SCAN CHAINS
+# Each chain is followed from its scan input through scan inputs of flops, the lockup latch and
+# the output buffer to its scan output. Sixteen chains, balanced to within one flop, hold every flop,
+# and a chain changes clock only through a lockup latch.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 24} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      foreach pin {CLK A} {
+        if {[$inst findITerm $pin] ne "NULL"} { set next [[$inst findITerm $pin] getNet] ; break }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
+}
+set chain_lengths {}
+set chained 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [$block findNet "scan_in\[$chain\]"]
+  set length 0
+  set clock ""
+  set latch_seen 0
+  set reached 0
+  for {set step 0} {$step <= $flop_count + 4 && $net ne "NULL"} {incr step} {
+    if {[$net getName] eq "scan_out\[$chain\]"} { set reached 1 ; break }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        set flop_clock [clock_root [[$inst findITerm CLK] getNet]]
+        if {$clock ne "" && $flop_clock ne $clock && !$latch_seen} {
+          fail scan/chain$chain "[$inst getName] on $flop_clock follows a $clock flop without a lockup latch"
+        }
+        set clock $flop_clock
+        set latch_seen 0
+        incr length
+        set next [[$inst findITerm QN] getNet]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        set latch_seen 1
+        set next [[$inst findITerm Q] getNet]
+      } elseif {[string match scan_out_buffer_* [$inst getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+      if {$next ne "NULL"} break
+    }
+    set net $next
+  }
+  if {!$reached} { fail scan/chain$chain "broken after $length flops" }
+  lappend chain_lengths $length
+  incr chained $length
+}
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+if {$longest - $shortest > 1} { fail scan/balance "chains of $shortest to $longest flops" }
+if {$chained != $flop_count} { fail scan/flops "$chained of $flop_count flops in chains" }
+puts "scan: 16 chains of $shortest to $longest flops, $chained of $flop_count flops"
 
 if {$failures} {
   puts "check_floorplan: $failures failures"
