@@ -92,13 +92,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
-# Setup repair after the tree and at global route works on the worst fifth of the failing
-# endpoints. Most of the rest are clock gate enables, clocked early by the tree, which resizing
-# does not recover, and a full pass over them took hours.
+# Setup repair after the tree works on the worst fifth of the failing endpoints. Most of the rest
+# are clock gate enables, clocked early by the tree, which resizing does not recover.
 export TNS_END_PERCENT = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+# Setup and hold are repaired once, after the tree; what is left after routing goes to the ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 # The register files have no layout, so they stay empty in the GDS.

@@ -96,7 +96,11 @@ estimate_parasitics -placement
 report_clock_latency
 
 # REPAIR
-repair_timing_helper
+# Setup first, bounded: in a full pass the worst paths (clock gate enables and the load cancel
+# count) stopped improving after about 450 iterations and the rest ran for over an hour. Then hold
+# at both corners, shift paths included, with the flow's margin.
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 600 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(FLOW_DIR)/padding.tcl
 detailed_placement
 check_placement -verbose

@@ -321,6 +321,31 @@ set flop_count 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
 }
+# The next stage of a chain, searched through the buffers that repair may have put on a net
+proc scan_next {net chain} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} { return [list end {}] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} { return [list flop $inst] }
+      if {[string match DLL* $master] && $pin eq "D"} { return [list latch $inst] }
+      if {[string match BUF* $master]} { lappend pending [[$inst findITerm Y] getNet] }
+    }
+  }
+  return [list none {}]
+}
+
 set chain_lengths {}
 set chained 0
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -329,32 +354,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set clock ""
   set latch_seen 0
   set reached 0
-  for {set step 0} {$step <= $flop_count + 4 && $net ne "NULL"} {incr step} {
-    if {[$net getName] eq "scan_out\[$chain\]"} { set reached 1 ; break }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        set flop_clock [clock_root [[$inst findITerm CLK] getNet]]
-        if {$clock ne "" && $flop_clock ne $clock && !$latch_seen} {
-          fail scan/chain$chain "[$inst getName] on $flop_clock follows a $clock flop without a lockup latch"
-        }
-        set clock $flop_clock
-        set latch_seen 0
-        incr length
-        set next [[$inst findITerm QN] getNet]
-      } elseif {[string match DLL* $master] && $pin eq "D"} {
-        set latch_seen 1
-        set next [[$inst findITerm Q] getNet]
-      } elseif {[string match scan_out_buffer_* [$inst getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-      if {$next ne "NULL"} break
+  for {set step 0} {$step <= $flop_count + 4} {incr step} {
+    lassign [scan_next $net $chain] kind inst
+    if {$kind eq "end"} { set reached 1 ; break }
+    if {$kind eq "none"} break
+    if {$kind eq "latch"} {
+      set latch_seen 1
+      set net [[$inst findITerm Q] getNet]
+      continue
     }
-    set net $next
+    set flop_clock [clock_root [[$inst findITerm CLK] getNet]]
+    if {$clock ne "" && $flop_clock ne $clock && !$latch_seen} {
+      fail scan/chain$chain "[$inst getName] on $flop_clock follows a $clock flop without a lockup latch"
+    }
+    set clock $flop_clock
+    set latch_seen 0
+    incr length
+    set net [[$inst findITerm QN] getNet]
   }
   if {!$reached} { fail scan/chain$chain "broken after $length flops" }
   lappend chain_lengths $length

@@ -27,7 +27,12 @@ step() {
 }
 
 # SIGN-OFF COMMAND
-step signoff signoff run $CONFIG -j "$NUM_CORES" --out "$OUT/capua_iq"
+# RECORD=1 renews runs/signoff.csv after a change that moves the main figures.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step signoff signoff run $CONFIG -j "$NUM_CORES" "${record[@]}" --out "$OUT/capua_iq"
 tail -1 "$OUT/signoff.log"
 
 # OWN CHECKS
