@@ -100,6 +100,8 @@ export TNS_END_PERCENT = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 # Setup and hold are repaired once, after the tree; what is left after routing goes to the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing stops after ten passes; markers left then are counted by sign-off.
+export DETAILED_ROUTE_END_ITERATION ?= 10
 
 # FINISHING
 # The register files have no layout, so they stay empty in the GDS.

@@ -1,0 +1,70 @@
+First full pass
+===============
+
+The first run of the whole flow, from the synthesis of the third placement
+(RTL of d205c9f, 79,678 cells) through scan, the clock tree and routing to GDS,
+with eight threads up to the tree. The scoreboard edit of commit 4c51cea came
+after synthesis; it selects on the valid instead of shifting it, which is the
+same logic in two states, so the netlist was not synthesized again.
+
+Scan
+----
+
+``flow/scan_replace.tcl`` turned the 9,388 flops into SDFH after the
+floorplan, and ``flow/scan_stitch.tcl`` stitched 16 chains after global
+placement::
+
+    Scan stitching: 9388 flops in 16 chains, 2 clocks, 1 lockup latch(es)
+
+Twelve chains hold 587 flops and four hold 586. ``scripts/scan_shift_sim.sh``
+flushed every chain of the netlist written from the repaired placement
+(3_6): 16 chains pass, 586 to 587 flops, 9,388 of 9,388. The lockup net of
+this run carries the name of its latch (``scan_lockup_0``), which Verilog tools
+reject; the stitch script now names it ``scan_lockup_0_q``, and the net was
+renamed to that in this run's database before global routing.
+
+The SDFH flops cost timing at global placement (WNS -218.0 ps against -107.2 ps
+without scan). Placement repair brought it to -32.8 ps (TNS -6.7 ns, 427
+endpoints), worst at ``dispatch.slot_ptr`` to ``gen_queue[*].queue.view`` and
+``csr.event_q``, the same paths as in the third placement.
+
+Clock tree
+----------
+
+The stock tree builder gives the 202 clock gates a tree of their own::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 202 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 3677 sinks.
+
+It balances the flops behind the gates against the free flops well. A trial
+tree on the global placement gave arrivals at the flop clock pins of 404 to 472 ps
+behind gates and 447 to 490 ps for free flops (SS, placement parasitics). The
+gates themselves are clocked at 237 to 384 ps, so a gate's enable has about
+130 ps less than a flop's data. The enables of the entry field gates come from
+the dispatch write selection, the longest path of the design, and after the
+tree they missed by up to 201 ps.
+
+A trial moved every gate onto the nearest net one level above the leaf
+buffers. The gates were then clocked at 373 to 403 ps, but the added load
+slowed those nets, the flops behind gates arrived at up to 597 ps, and the
+worst slack fell to -241 ps. The trial was dropped (not committed).
+
+``aclk`` clocks 107 flops and its tree came out about 300 ps shorter than
+that of ``clk``. ``flow/cts.tcl`` now adds buffers at its root until the mean
+arrivals agree (16 stages, 422.7 ps against 425.4 ps). The register file clock
+pins are taken off before the tree and join the nearest leaf net after it, 3.5
+to 19 um from its driver.
+
+Repair after the tree
+---------------------
+
+The first repair pass (setup, then hold, unbounded) ran for 70 minutes on
+setup alone and stalled::
+
+       0* | ... | -201.559 |   -67610.4 |   -37235.4 |    871 | gen_queue\[2\].queue.g_entry\[11\].u_field_gate.gate/ENA
+     final | ... |  -55.623 |   -31224.3 |   -21657.8 |    711 | gen_queue\[2\].queue.g_entry\[4\].g_wake.swap_q$_DFF_P_/D
+
+Hold repair then found 5,804 endpoints, nearly all scan inputs, where a chain
+hop has no logic and any skew at FF is a miss. It stalled at -65.6 ps on
+``predictor.pred_index[68]/SI`` after 6,300 buffers. Both passes are now bounded
+(600 and 2,000 iterations).

@@ -11,63 +11,77 @@ the other source at register read, and a wrong guess or a load cancel replays
 the operation from the entry that it kept. Configuration and 16 event counters
 sit behind an AXI4-Lite slave on a clock of half the core frequency.
 
-![Placed layout](runs/layout.png)
+![Layout](runs/layout.png)
 
-The design is **not signed off**. It has reached placement with setup repair,
-within 7 ps of the core clock at the slow corner; the clock tree, routing and
-the full sign-off run are the next work. Misses stand in
-`signoff/pending` and `tb/pending`.
+The design is **not signed off**. The RTL is frozen (section Open points of the
+specification), and the outline with it: a core of 210.816 x 131.760 um in a
+die of 215.136 x 136.080 um. The first full pass took the block through scan,
+the clock tree and routing to GDS; its results and misses are below, in
+`runs/first_full_pass.rst` and in `signoff/pending`.
+
+Capua-IQ is one flat level with no hardened block inside it, so the flat
+timing of the sign-off command is the sign-off timing, and no separate flat
+run across a hierarchy is needed.
 
 ## Targets and results
 
+Figures from the first full pass (`runs/first_full_pass.rst`), RTL of d205c9f
+with the two-state-equivalent scoreboard edit of 4c51cea, flow of a3581e5 and
+later; function figures from `signoff run --only
+lock,design,bench,coverage,mutants,size` on 4c51cea (build/signoff/pass1_function).
+
 | target (specification) | limit | result | run, commit |
 | --- | --- | --- | --- |
-| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, signoff `--only lock,design,bench,mutants`, d205c9f |
+| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, pass1_function, 4c51cea |
 | confirmed issues per cycle, burst | at least 8 | 8.0 | same |
 | gap between dependent single-cycle issues | at most 1 cycle | 1 | same |
 | dispatch to issue, ready sources | at most 6 edges | 5 | same |
-| bench runs on RTL | all pass | 9 of 9 | signoff `--only lock,design,bench,mutants`, d205c9f |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one more of each proved equivalent) | signoff `--only lock,design,bench,mutants`, d205c9f with the bench of the next commit |
-| core clock `clk` | 1176 ps at SS, 5% OCV, 35 ps uncertainty | setup WNS -6.8 ps, TNS -0.24 ns after placement repair, ideal clocks (open until routed) | run `third-placement`, d205c9f |
-| AXI clock `aclk` | 2352 ps, synchronous | met after placement repair | run `third-placement`, d205c9f |
-| cells | about 50,000 placed | 84,475 placed (79,678 after synthesis) at `ENTRIES` = 12, the smallest legal size | run `third-placement`, d205c9f |
-| outline | 1.6:1, 46% starting utilisation | core 210.82 x 131.76 um, 48.4% placed; follows synthesis until RTL freeze | run `third-placement`, d205c9f |
-| SLVT share | at most 28% of cells | 13.6% after placement repair | run `third-placement`, d205c9f |
-| hold at FF, 8 ps uncertainty | no violation | not judged before the clock tree | |
-| static IR drop | 3% per rail | not run yet | |
-| layout rules (padding, reserved M6/M7 tracks, clock trunk) | no violation | padding and reserved tracks held by `scripts/check_floorplan.tcl` at placement; trunk not built yet | |
+| bench runs on RTL | all pass | 9 of 9 | same |
+| coverage | 90% of lines and branches | 100% of 701 lines, 100% of 188 branches | same |
+| mutants caught | 26 of 30, 14 of 20 | passed; one control survivor (history valid reset) | same |
+| issue rate at `ENTRIES` 12 and 24 (review case DR-9) | 6 and 8 per cycle | 6.0 and 8.0 at both sizes | `make entries`, 4c51cea |
+| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -81.8 ps, TNS -26.4 ns after the tree (placement parasitics; not routed) | first-full-pass, 4_cts |
+| hold at FF, 8 ps uncertainty | no violation | WNS -84.2 ps, TNS -67.7 ns after the tree, almost all on scan inputs | first-full-pass, 4_cts |
+| AXI clock `aclk` | 2352 ps, synchronous | tree matched to `clk` by 16 root buffers (mean 422.7 against 425.4 ps) | first-full-pass, 4_cts |
+| scan | 16 chains balanced within one flop | 16 chains of 586 to 587, 9,388 flops, one lockup latch; shift simulation passes on the placed netlist | first-full-pass, 3_6 |
+| cells | about 50,000 placed | 94,372 after the tree (79,678 after synthesis) at `ENTRIES` = 12, the smallest legal size | first-full-pass, 4_cts |
+| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um (46% at the floorplan, 51.2% placed) | first-full-pass |
+| SLVT share | at most 28% of cells | 16.4% after the tree | first-full-pass, 4_cts |
+| routing | no overflow before detailed routing | global routing did not converge; not routed | first-full-pass, 5_1_grt |
+| static IR drop | 3% per rail | not run (no routed database) | |
+| layout rules (padding, reserved M6/M7 tracks, clock trunk) | no violation | padding holds at placement (`check_floorplan.tcl`); tracks and trunk need the routed database | |
+| four-state reset simulation | no unknown control output | passes, 1,105 cycles | `make four-state`, 4c51cea |
+| sign-off | SIGNOFF PASS | not run in full: no routed database | |
 
 ## Open items
 
-- Placed setup timing at SS is within 7 ps, with ideal clocks. The clock tree,
-  routing, GDS, hand-off views and the full sign-off run have not been built
-  yet.
-- The design is about 84,000 placed cells at the smallest legal `ENTRIES`
-  (12), above the 50,000 of the requirements, because the ASAP7 mapping of the
-  dispatch readiness logic and the 20 scoreboard read ports is larger than the
-  plan's estimate.
+- Global routing of the first full pass did not converge, so there is no
+  routed database, GDS, hand-off view or full sign-off run yet. The routing
+  demand, 6,902 hold buffers and the reserved M6/M7 tracks are the causes to
+  work on (`runs/first_full_pass.rst`).
+- Setup at SS misses by about 80 ps after the tree. The worst paths end at the
+  dispatch writes into the queue view registers, at the event count register,
+  and at the clock gates of the entry fields, whose clocks come about 130 ps
+  ahead of the flops. Both call for RTL changes (a registered write enable for
+  the gates and a count taken after the event register), which need a reason
+  under the RTL freeze; the run record gives it.
+- Hold at FF misses on scan inputs, where a chain hop has no logic; hold
+  repair stalled at -65.6 ps after 6,902 buffers.
+- The design is about 94,000 cells after the tree at the smallest legal
+  `ENTRIES` (12), above the 50,000 of the requirements.
 - A counter read across a carry into bit 32 (review case DR-10) is not
   simulated; it stands in `signoff/pending`.
-- One control mutant survives: the reset of the bus history valid bits. Every
-  bus source is cleared at the first reset edge, so the history has emptied
-  long before the first dispatch after any legal reset, and no port shows the
-  difference; we found no test that could.
-- In a probe with resets shorter than the 128-cycle minimum, the ready-entry
-  assertion in `iq_queue` fired once (with and without that mutant). Resets
-  below the minimum are outside the specification, and the case was not
-  investigated further.
-- The Murphi pipeline model checks the replay rules at the plan's timing; the
-  S+3 entry update and the history-based scoreboard marks are covered by the
-  bench and the reference model only.
+- One control mutant survives: the reset of the bus history valid bits, which
+  no port shows, since every bus source is cleared at the first reset edge.
 - To keep every fourth M6 and M7 track free, the rails reach the M8/M9 mesh
-  through narrow M5 straps placed between reserved tracks, so the grid is not
-  on M8 and M9 alone.
-- Coverage, gate-level simulation, the four-state reset simulation, scan
-  stitching and the scan shift simulation are not run yet.
+  through narrow M5 straps between reserved tracks, so the grid is not on M8
+  and M9 alone.
+- The outline is fixed, but the locked limits carry no outline entry; the
+  frozen outline stands in `flow/config.mk` and the specification.
 
-Run records are in `runs/`. Timing figures before routing are estimates
-from placement parasitics, and every figure that involves the register files
-rests on their typical-only Liberty with the derate of the specification.
+Run records are in `runs/`. Every figure that involves the register files
+rests on their typical-only Liberty with the derate of the specification, and
+is an estimate.
 
 ## Layout
 
@@ -78,7 +92,7 @@ tb/         self-checking testbench and the cycle-level reference model
 protocol/   Murphi models of the replay protocol and the scheduler pipeline
 sdc/        constraints for the modes func and shift
 flow/       OpenROAD-flow-scripts configuration and Tcl hooks
-scripts/    CI, flow gate, floorplan check, layout picture
+scripts/    CI, flow gate, floorplan and layout checks, scan and four-state simulations, views
 signoff/    sign-off configuration, locked limits, pending misses
 doc/        specification, interface, design review
 runs/       run table, run records, layout picture
@@ -92,7 +106,8 @@ sign-off command; only SIGNOFF PASS is signed off), Verilator 5, Yosys with
 `read_slang`, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7
 platform, KLayout's Python module (`$PYTHON_EXE`) for the layout picture, and
 `rumur` from Debian for `make model`. `scripts/install.sh` checks them and
-installs the Debian packages it can.
+installs the Debian packages it can. The four-state simulation needs Icarus
+Verilog (`iverilog`).
 
 ## Use
 
@@ -100,12 +115,29 @@ Test command (what CI runs):
 
     make ci
 
-It runs `signoff run signoff/capua_iq.toml --only lock,design,bench,mutants`,
-the flow through global placement, the flow gate (unconstrained endpoints,
-names that match nothing, macros, supplies), `signoff run --early` on the
-placed database and the floorplan check, and ends with a line
-`N passed, N failed`.
+It runs `signoff run signoff/capua_iq.toml --only
+lock,design,bench,coverage,mutants`, the four-state simulation, the flow
+through global placement, the flow gate (unconstrained endpoints, names that
+match nothing, macros, supplies), `signoff run --early` on the placed database
+and the floorplan check (outline, pins, macros, padding, scan chains), and
+ends with a line `N passed, N failed`.
 
-Other targets: `make lint`, `make bench`, `make model` (Murphi, outside CI),
-`make synth`, `make floorplan`, `make global-place`, `make place`, `make
-picture`. `build/` holds every result and may be a link to a cache folder.
+Sign-off (hours, outside CI):
+
+    make signoff
+
+It builds the flow from a clean checkout to GDS, writes the hand-off views
+into `build/views/` (GDS, LEF abstract with the reserved tracks open, Liberty
+at SS and FF, netlist, SPEF per corner, SDC per mode), and runs
+`scripts/signoff.sh`: the sign-off command in full, then the project's own
+checks. Those are the scan shift simulation through every chain of the final
+netlist (`scripts/scan_shift_sim.sh`), the layout report on the three layout
+rules, outline, pin sides, macro orientation, SLVT share, skew and insertion
+delay (`scripts/check_layout.tcl`), the four-state simulation in Icarus
+(`scripts/xcheck_sim.sh`) and the simulation at 12 and 24 entries of review
+case DR-9 (`scripts/entries_sim.sh`). Each was seen to fail on a bad input.
+
+Other targets: `make lint`, `make bench`, `make coverage`, `make
+four-state`, `make entries`, `make model` (Murphi, outside CI), `make synth`,
+`make floorplan`, `make global-place`, `make place`, `make cts`, `make route`,
+`make finish`, `make views`, `make check-layout`, `make picture`. `build/` holds every result and may be a link to a cache folder.
