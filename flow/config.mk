@@ -98,8 +98,10 @@ export TNS_END_PERCENT = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
-# Setup and hold are repaired once, after the tree; what is left after routing goes to the ECO.
+# Setup and hold are repaired once, after the tree. After global routing only slew and
+# capacitance are repaired (route_post.tcl); timing left after routing goes to the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 # Detailed routing stops after ten passes; markers left then are counted by sign-off.
 export DETAILED_ROUTE_END_ITERATION ?= 10
 

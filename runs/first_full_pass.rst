@@ -66,5 +66,72 @@ setup alone and stalled::
 
 Hold repair then found 5,804 endpoints, nearly all scan inputs, where a chain
 hop has no logic and any skew at FF is a miss. It stalled at -65.6 ps on
-``predictor.pred_index[68]/SI`` after 6,300 buffers. Both passes are now bounded
-(600 and 2,000 iterations).
+``predictor.pred_index[68]/SI`` after 6,300 buffers and was stopped. Both passes
+were then given iteration bounds (600 and 2,000) and the tree was built again.
+The bounds did not act: the setup pass ended by itself at the same figures, and
+the hold pass ran on::
+
+      final | ... |  -55.623 |   -31224.3 |   -21657.8 |    711 | ...swap_q$_DFF_P_/D
+      final |       0 |    6902 |            0 |    +3.4% | -65.623 | -10796.810 | predictor.pred_index[68]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 6902 hold buffers.
+
+Timed afterwards in a session of its own, with the functional constraints as
+sign-off reads them (``scan_en`` at 0) and placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - hold TNS (ns)
+   * - SS
+     - -81.8
+     - -26.4
+     - -69.7
+     - -19.5
+   * - FF
+     - +38.6
+     - 0.0
+     - -84.2
+     - -67.7
+
+The worst setup paths end at ``csr.event_q[48..50]`` and at the queue view and
+ready registers, from the dispatch slot pointers. The worst hold paths end at
+scan inputs of the dispatch group registers, which sit behind their clock gates
+and so are clocked later than the flops that feed their chain hops. After the
+tree there are 94,372 cells (16.4% SLVT) and 12,740 um2 of standard cells,
+against 85,444 cells and 11,586 um2 after placement repair.
+
+Global routing
+--------------
+
+The first global route kept clock nets on M6 and M7 (``set_routing_layers
+-clock M6-M7``). The router applies that range to every one of the 1,482 clock
+nets, leaf nets included, and after 90 extra passes, with the non-default rules
+taken off one clock net after another, it had not removed the overflow; it was
+stopped. The same database with clock nets on M4 to M7 routed in 12.5 minutes
+with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              690450        420957           60.97%             0 /  0 /  0
+    M3              909809        520776           57.24%             0 /  0 /  0
+    M4              709493        323017           45.53%             0 /  0 /  0
+    M5              694614        223686           32.20%             0 /  0 /  0
+    M6              412391        112827           27.36%             0 /  0 /  0
+    M7              411121         40975            9.97%             0 /  0 /  0
+    Total          3827878       1642238           42.90%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1151296 um
+
+``flow/route_pre.tcl`` now sets M4 to M7 for clock nets. Keeping the trunk
+alone on M6 and M7 needs a layer range for the trunk nets only, which the
+router does not offer as a setting; until then the trunk rule stands open and
+``scripts/check_layout.tcl`` judges it.
+
+On global-route parasitics, without repair at this stage, the slow corner fell
+to WNS -529.6 ps (TNS -727.7 ns); FF hold was -73.4 ps. The worst path starts at
+``scoreboard.marked[115]``, whose SDFHx1 drives 60.4 fF with a 791 ps slew.
+Repair of slew and capacitance on the global routes (``flow/route_post.tcl``)
+was added for the next route.

@@ -47,7 +47,7 @@ lock,design,bench,coverage,mutants,size` on 4c51cea (build/signoff/pass1_functio
 | cells | about 50,000 placed | 94,372 after the tree (79,678 after synthesis) at `ENTRIES` = 12, the smallest legal size | first-full-pass, 4_cts |
 | outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um (46% at the floorplan, 51.2% placed) | first-full-pass |
 | SLVT share | at most 28% of cells | 16.4% after the tree | first-full-pass, 4_cts |
-| routing | no overflow before detailed routing | global routing did not converge; not routed | first-full-pass, 5_1_grt |
+| routing | no overflow before detailed routing | no overflow with clock nets on M4 to M7 (42.9% usage); with clock nets on M6 and M7 only it did not converge; not detail-routed | first-full-pass, global route |
 | static IR drop | 3% per rail | not run (no routed database) | |
 | layout rules (padding, reserved M6/M7 tracks, clock trunk) | no violation | padding holds at placement (`check_floorplan.tcl`); tracks and trunk need the routed database | |
 | four-state reset simulation | no unknown control output | passes, 1,105 cycles | `make four-state`, 4c51cea |
@@ -55,10 +55,12 @@ lock,design,bench,coverage,mutants,size` on 4c51cea (build/signoff/pass1_functio
 
 ## Open items
 
-- Global routing of the first full pass did not converge, so there is no
-  routed database, GDS, hand-off view or full sign-off run yet. The routing
-  demand, 6,902 hold buffers and the reserved M6/M7 tracks are the causes to
-  work on (`runs/first_full_pass.rst`).
+- The first full pass reached global routing without overflow, but not
+  detailed routing, so there is no routed database, GDS, hand-off view or full
+  sign-off run yet (`runs/first_full_pass.rst`).
+- The clock trunk rule (root to last buffer level on M6 and M7) is not held.
+  The global router applies its clock layer range to leaf nets too, and with
+  M6 and M7 alone it did not converge, so clock nets route on M4 to M7.
 - Setup at SS misses by about 80 ps after the tree. The worst paths end at the
   dispatch writes into the queue view registers, at the event count register,
   and at the clock gates of the entry fields, whose clocks come about 130 ps
