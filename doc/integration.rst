@@ -254,11 +254,10 @@ file.
 Status
 ======
 
-The block is not signed off. Until a sign-off run of the delivered database
-passes, its misses stand in ``signoff/pending`` with their figures, and the
-figures below are entered from that run. The views written before routing was
-complete used placement estimates in place of extraction and serve for trials
-only.
+The block is not signed off. The first full pass reached global routing
+without overflow but not detailed routing, so no view has been written from a
+routed database yet, and the figures below come from the flow's own reports of
+that pass. Misses stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -267,22 +266,22 @@ only.
    * - figure
      - value
    * - block outline (um)
-     - *to be entered*
-   * - placed cells
-     - *to be entered*
-   * - setup WNS and TNS, ``func`` at SS (ps)
-     - *to be entered*
-   * - hold WNS, ``func`` at FF (ps)
-     - *to be entered*
-   * - setup and hold WNS, ``shift`` (ps)
-     - *to be entered*
+     - die 215.136 x 136.080, core 210.816 x 131.760 (frozen)
+   * - cells after the clock tree
+     - 94,372, of which 16.4% SLVT
+   * - setup WNS and TNS, ``func`` at SS, after the tree (placement parasitics)
+     - -81.8 ps, -26.4 ns
+   * - hold WNS, ``func`` at FF, after the tree
+     - -84.2 ps, mostly scan inputs behind clock gates
+   * - setup and hold WNS, ``shift``
+     - not timed yet
    * - scan flops and chain lengths
-     - *to be entered*
+     - 9,388 flops, 12 chains of 587 and 4 of 586, one lockup latch
    * - reserved tracks checked in the abstract (M6, M7)
-     - *to be entered*
+     - not written from a routed database yet
    * - static IR drop, ``VDD`` and ``VSS``
-     - *to be entered*
+     - not run
    * - DRC, LVS and antenna
-     - *to be entered*
+     - not run
    * - sign-off verdict
-     - *to be entered*
+     - not run in full

@@ -802,6 +802,10 @@ routed design.
        LEF abstract that leaves them open
    * - clock trunk, from the root to the last buffer level, on M6 and M7 only
      - trunk nets routed on M6 and M7, leaf nets below, checked net by net
+       (open: the global router applies its clock layer range to every clock
+       net, and with M6 and M7 alone the first full pass did not converge, so
+       clock nets now route on M4 to M7 until the trunk nets get a range of
+       their own)
 
 Power grid
 ==========
