@@ -62,7 +62,7 @@ second column.
      - clock tree with repair (4_cts); global route without overflow, clock nets on M4 to M7
      - 12
      - 79,678 after synthesis, 85,444 placed, 94,372 after the tree
-     - -81.8 after the tree (placement -32.8, global placement -218.0, global route before repair -529.6)
+     - -81.8 after the tree (placement -32.8, global placement -218.0, global route -317.1)
      - -26.4 after the tree (placement -6.7)
      - -84.2 after the tree
      - 0 with clock nets on M4 to M7; not converged with M6 and M7 only

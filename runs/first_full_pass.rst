@@ -134,4 +134,41 @@ On global-route parasitics, without repair at this stage, the slow corner fell
 to WNS -529.6 ps (TNS -727.7 ns); FF hold was -73.4 ps. The worst path starts at
 ``scoreboard.marked[115]``, whose SDFHx1 drives 60.4 fF with a 791 ps slew.
 Repair of slew and capacitance on the global routes (``flow/route_post.tcl``)
-was added for the next route.
+was added, and the route was run again through the flow::
+
+    [INFO RSZ-0034] Found 249 slew violations.
+    [INFO RSZ-0036] Found 8 capacitance violations.
+    [INFO RSZ-0038] Inserted 416 buffers in 249 nets.
+
+It again reached zero overflow. On its global-route parasitics the slow corner
+is at WNS -317.1 ps, TNS -296.0 ns, against -81.8 ps on placement parasitics
+after the tree; FF setup is +16.1 ps and FF hold -73.4 ps (TNS -32.0 ns). The
+worst path runs from ``dispatch.gen_group[0].data`` to
+``gen_queue[0].queue.view``, the dispatch write, with gates of 70 to 370 ps on
+loaded nets. Placement estimates were thus some 235 ps optimistic for these
+paths; the next pass needs timing repair on global-route parasitics and the
+RTL changes below.
+
+What was not done
+-----------------
+
+Detailed routing was started from this global route with 14 threads and ten
+passes at most, but had not finished when the session's work was landed, so
+there is no routed database, GDS, extraction, hand-off view or full sign-off
+run from this pass. ``make signoff`` and the views were therefore not run end
+to end; the own checks ran on their development inputs only (scan shift
+simulation on the placed netlist of this pass, layout checks on earlier
+databases).
+
+Next steps
+----------
+
+* RTL, with this record as the reason under the freeze: give the entry field
+  clock gates an enable that is registered a cycle ahead of the write, and take
+  the event counts after the event register instead of before it, so that
+  neither the gates' early clock nor the count adders sit on the dispatch
+  write path.
+* Clock trunk nets on M6 and M7 by a per-net layer range, leaf nets on the
+  signal layers.
+* Setup and hold repair on global-route parasitics; hold on scan hops by
+  ordering the chains with the clock-gate groups in mind.

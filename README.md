@@ -40,7 +40,7 @@ lock,design,bench,coverage,mutants,size` on 4c51cea (build/signoff/pass1_functio
 | coverage | 90% of lines and branches | 100% of 701 lines, 100% of 188 branches | same |
 | mutants caught | 26 of 30, 14 of 20 | passed; one control survivor (history valid reset) | same |
 | issue rate at `ENTRIES` 12 and 24 (review case DR-9) | 6 and 8 per cycle | 6.0 and 8.0 at both sizes | `make entries`, 4c51cea |
-| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -81.8 ps, TNS -26.4 ns after the tree (placement parasitics; not routed) | first-full-pass, 4_cts |
+| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -81.8 ps, TNS -26.4 ns after the tree on placement parasitics; WNS -317.1 ps, TNS -296.0 ns on global-route parasitics (not detail-routed) | first-full-pass, 4_cts and 5_1_grt |
 | hold at FF, 8 ps uncertainty | no violation | WNS -84.2 ps, TNS -67.7 ns after the tree, almost all on scan inputs | first-full-pass, 4_cts |
 | AXI clock `aclk` | 2352 ps, synchronous | tree matched to `clk` by 16 root buffers (mean 422.7 against 425.4 ps) | first-full-pass, 4_cts |
 | scan | 16 chains balanced within one flop | 16 chains of 586 to 587, 9,388 flops, one lockup latch; shift simulation passes on the placed netlist | first-full-pass, 3_6 |
@@ -61,7 +61,8 @@ lock,design,bench,coverage,mutants,size` on 4c51cea (build/signoff/pass1_functio
 - The clock trunk rule (root to last buffer level on M6 and M7) is not held.
   The global router applies its clock layer range to leaf nets too, and with
   M6 and M7 alone it did not converge, so clock nets route on M4 to M7.
-- Setup at SS misses by about 80 ps after the tree. The worst paths end at the
+- Setup at SS misses by about 80 ps after the tree on placement parasitics,
+  and by 317 ps on global-route parasitics. The worst paths end at the
   dispatch writes into the queue view registers, at the event count register,
   and at the clock gates of the entry fields, whose clocks come about 130 ps
   ahead of the flops. Both call for RTL changes (a registered write enable for
