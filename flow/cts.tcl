@@ -96,11 +96,11 @@ estimate_parasitics -placement
 report_clock_latency
 
 # REPAIR
-# Setup first, bounded: in a full pass the worst paths (clock gate enables and the load cancel
-# count) stopped improving after about 450 iterations and the rest ran for over an hour. Then hold
-# at both corners, shift paths included, with the flow's margin.
+# Setup first, then hold at both corners, shift paths included, with the flow's margin. The
+# iteration bounds are meant to end a stalled pass, but in the first full pass neither acted: setup
+# ended by itself at -55.6 ps and hold ran to 6,902 buffers, stalled at -65.6 ps on a scan input.
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 600 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000 -verbose
 source $::env(FLOW_DIR)/padding.tcl
 detailed_placement
 check_placement -verbose
