@@ -58,23 +58,26 @@ to 19 um from its driver.
 Repair after the tree
 ---------------------
 
-The first repair pass (setup, then hold, unbounded) ran for 70 minutes on
-setup alone and stalled::
+The tree was built three times, with the same tree and different repair.
 
-       0* | ... | -201.559 |   -67610.4 |   -37235.4 |    871 | gen_queue\[2\].queue.g_entry\[11\].u_field_gate.gate/ENA
-     final | ... |  -55.623 |   -31224.3 |   -21657.8 |    711 | gen_queue\[2\].queue.g_entry\[4\].g_wake.swap_q$_DFF_P_/D
+1. Unbounded setup repair, then hold. The setup pass ran for 35 minutes and
+   was stopped at iteration 1,708, with the worst slack stuck near -54 ps::
 
-Hold repair then found 5,804 endpoints, nearly all scan inputs, where a chain
-hop has no logic and any skew at FF is a miss. It stalled at -65.6 ps on
-``predictor.pred_index[68]/SI`` after 6,300 buffers and was stopped. Both passes
-were then given iteration bounds (600 and 2,000) and the tree was built again.
-The bounds did not act: the setup pass ended by itself at the same figures, and
-the hold pass ran on::
+          0* | ... | -201.559 |   -67610.4 |   -37235.4 |    871 | gen_queue\[2\].queue.g_entry\[11\].u_field_gate.gate/ENA
+        1708* | ... |  -53.794 |   -32611.2 |   -23184.6 |    871 | csr.event_q\[28\]$_SDFF_PN0_/D
 
-      final | ... |  -55.623 |   -31224.3 |   -21657.8 |    711 | ...swap_q$_DFF_P_/D
-      final |       0 |    6902 |            0 |    +3.4% | -65.623 | -10796.810 | predictor.pred_index[68]$_DFF_P_/SI
-    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-    [INFO RSZ-0032] Inserted 6902 hold buffers.
+2. Setup bounded at 600 iterations. The pass ended by itself (final WNS
+   -55.6 ps, 711 endpoints left). Hold repair then found 5,804 endpoints,
+   nearly all scan inputs, where a chain hop has no logic and any skew at FF is
+   a miss. It stalled at -65.6 ps on ``predictor.pred_index[68]/SI`` after 6,300
+   buffers and was stopped.
+3. Hold bounded at 2,000 iterations as well. The bound did not act, and the
+   pass ran to its end::
+
+          final | ... |  -55.623 |   -31224.3 |   -21657.8 |    711 | ...swap_q$_DFF_P_/D
+          final |       0 |    6902 |            0 |    +3.4% | -65.623 | -10796.810 | predictor.pred_index[68]$_DFF_P_/SI
+        [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+        [INFO RSZ-0032] Inserted 6902 hold buffers.
 
 Timed afterwards in a session of its own, with the functional constraints as
 sign-off reads them (``scan_en`` at 0) and placement parasitics:
