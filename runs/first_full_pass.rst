@@ -160,7 +160,8 @@ passes at most. Its first pass took about 20 minutes and left markers::
 
     [INFO DRT-0199]   Number of violations = 46950.
 
-The run had not finished when the session's work was landed, so
+The second pass took 25 minutes, ran at up to 35 GB and left 12,323 markers.
+The run was stopped there, before the session's work was landed, so
 there is no routed database, GDS, extraction, hand-off view or full sign-off
 run from this pass. ``make signoff`` and the views were therefore not run end
 to end; the own checks ran on their development inputs only (scan shift
