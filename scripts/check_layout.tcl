@@ -338,6 +338,8 @@ if {[catch {
 # The tree is walked from each clock port through buffers, inverters and clock gates. A net is part
 # of the trunk when it drives a tree buffer or inverter, so the trunk runs from the root to the last
 # buffer level, and the nets below it, which reach register, macro and clock gate pins, are leaves.
+# The tree builder hangs dummy loads (buffers with an open output) on leaf nets to balance them.
+# They are loads, not a buffer level, so they leave a leaf net a leaf.
 set liberty_kind {}
 proc tree_kind {master} {
   set name [$master getName]
@@ -352,6 +354,18 @@ proc tree_kind {master} {
     dict set ::liberty_kind $name $kind
   }
   return [dict get $::liberty_kind $name]
+}
+
+proc drives_load {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { return 1 }
+    }
+  }
+  return 0
 }
 
 set clock_roots {}
@@ -376,6 +390,7 @@ if {[catch {
       set inst [$iterm getInst]
       set kind [tree_kind [$inst getMaster]]
       if {$kind eq "sink"} continue
+      if {$kind eq "buffer" && ![drives_load $inst]} continue
       if {$kind eq "buffer"} { dict set trunk_nets [$net getName] $net }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
