@@ -191,3 +191,57 @@ Second review
        picker skips every cycle that starts with a tag waiting, with
        ``wb_valid`` allowed high in every cycle
      - ``writeback_cases``, ``random_b``
+
+Write stage review
+==================
+
+The write stage (D2) was added after the first full pass, where the dispatch
+write missed the clock by about 300 ps. The change was reviewed in the same way,
+with the requirements and the changed specification only. No fault was found in
+the readiness and kill rules. The findings were in the documents, and each is
+fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W-1
+     - The interface still gave the fifth edge after the transfer for an
+       operation with ready sources. A testbench written from it expects every
+       operation one cycle early.
+     - serious
+     - the interface gives the sixth edge, and a group is steered from the
+       next cycle on and written one cycle after it is steered
+     - ``workload`` (``dispatch_to_issue_cycles`` is 6)
+   * - W-2
+     - The expected workload figures still named 5 for the latency, which
+       hides that the figure now sits at its limit of 6.
+     - minor
+     - expected values 6, 8, 1 and 6, with the latency at its limit
+     - ``workload``
+   * - W-3
+     - "Written" meant both D1 and D2. Read as the D2 write, the head group
+       would leave the buffer one cycle late, one group every two cycles, which
+       is three operations per cycle.
+     - minor
+     - "steered" for D1 in the dispatch and interface documents, and the
+       payload row rule restated for the write stage
+     - ``workload`` (``dispatch_per_cycle`` is 6)
+   * - W-4
+     - The write stages add about 850 flops, so the flop count, chain lengths
+       and utilisation of the specification are stale.
+     - minor
+     - figures restated from the synthesis of the changed RTL
+     - flow run of the changed RTL
+   * - W-5
+     - ``lsu_cancel`` in an operation's D2 must clear the ready bit of the
+       write stage, which the cancel budget did not list.
+     - minor
+     - the eight write stage ready bits are in the cancel budget
+     - pipeline model (``FIX_DR3_STAGE``), ``wakeup_cases``, timing of the
+       cancel paths

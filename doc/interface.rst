@@ -502,11 +502,12 @@ the entry is freed at the end of that issue cycle.
 Write timing
 ------------
 
-A transferred group is written into the queues from the next cycle on, in slot
-order, at most one operation per queue per cycle. An operation with ready
-sources and no contention leaves on its port at the fifth edge after the edge
-at which its group transferred, and is presented in the cycle that ends there. A group that names one queue n times takes
-n cycles to write, and a slot whose queue has no free entry of the kind it needs
+A transferred group is steered into the queues from the next cycle on, in slot
+order, at most one operation per queue per cycle, and each operation is written
+into its entry one cycle after it is steered. An operation with ready sources
+and no contention leaves on its port at the sixth edge after the edge at which
+its group transferred, and is presented in the cycle that ends there. A group
+that names one queue n times takes n cycles to steer, and a slot whose queue has no free entry of the kind it needs
 waits with every younger slot of its group. Outside reset, ``disp_ready``
 falls only when a second group is waiting behind the head.
 
@@ -732,7 +733,7 @@ one counter at one edge leave it at 0.
      - D0
      - 0 or 1
    * - 2
-     - operations written into entries
+     - operations steered into the write stages
      - D1
      - 0 to 6
    * - 3
@@ -773,7 +774,7 @@ one counter at one edge leave it at 0.
      - S+3 of the request
      - 0 to 8
    * - 12
-     - operations written into ready entries
+     - operations steered into ready entries
      - D1
      - 0 to 6
    * - 13
@@ -816,7 +817,8 @@ Requests on one resource
      - written in slot order only
    * - a payload row read and written in one cycle
      - never happens, because a row is read only after its entry was granted
-       and written only while its entry is free
+       and written only while its entry is held by the write stage, which
+       follows a free
    * - a predictor row read and trained in one cycle
      - the read returns the old word
    * - training requests from several ports in one cycle

@@ -115,10 +115,15 @@ and a register written at the end of a cycle is visible in the next one.
        at the end of the cycle when ``disp_ready`` is high.
    * - D1
      - The group is the head of the dispatch buffer. Steering, readiness,
-       choice of the compared source, entry write and payload write, all at the
-       end of the cycle. Scoreboard clear of each written destination.
+       choice of the compared source and of the entry. Each steered operation
+       enters the write stage of its queue at the end of the cycle, and the
+       scoreboard clears each steered destination.
+   * - D2
+     - The write stage updates the operation's readiness with the buses and
+       kills of the cycle, as for an entry in the array, and writes the entry
+       and the payload word at the end of the cycle.
    * - S
-     - Wakeup and select in the queue (D1 + 1 at the earliest). Tag compare, OR
+     - Wakeup and select in the queue (D2 + 1 at the earliest). Tag compare, OR
        of eight matches, request, 16-entry age pick and grant.
    * - S+1
      - The grant register drives the payload read address and, on single-cycle
@@ -148,8 +153,11 @@ contention.
      - transfers with B at the end of the cycle
      - transfers with A
    * - D1
-     - written ready, scoreboard bit of A cleared
-     - written waiting on A, because an older slot writes A in this cycle
+     - steered ready, scoreboard bit of A cleared
+     - steered waiting on A, because an older slot writes A in this cycle
+   * - D2
+     - written ready
+     - written waiting on A
    * - S of A
      - requests and is granted
      -
@@ -170,9 +178,11 @@ contention.
      - ``disp_credit[1]``
 
 From the edge at which a group transfers (end of D0) to the edge at which its
-operation leaves on its port (end of S+3) there are five clock edges, one fewer
-than the six allowed. The gap between a single-cycle producer and its dependent
-is one cycle.
+operation leaves on its port (end of S+3) there are six clock edges, the most
+allowed. The write stage (D2) takes the one spare cycle of the plan, because the
+steering and readiness of D1 together with the entry write missed the clock by
+about 300 ps on global-route parasitics in the first full pass. The gap between
+a single-cycle producer and its dependent is one cycle.
 
 Dispatch
 ========
@@ -192,20 +202,21 @@ Steering
 --------
 
 Rename chooses the queue of each operation (``disp_queue``) and holds a credit
-for it. The head group is written into the queues in slot order, one operation
-per queue per cycle. In each cycle a valid slot j that is not yet written is
-written when both of the following hold:
+for it. The head group is steered into the write stages of the queues in slot
+order, one operation per queue per cycle. In each cycle a valid slot j that is
+not yet steered is steered when both of the following hold:
 
-* every older valid slot was written in an earlier cycle, or is written in this
+* every older valid slot was steered in an earlier cycle, or is steered in this
   cycle to a different queue;
 * queue ``disp_queue[j]`` has a free entry of the kind that slot j needs.
 
 So a group that names one queue twice takes one cycle more for each repeat, and
-a slot that cannot be written holds every younger slot of its group. The head
+a slot that cannot be steered holds every younger slot of its group. The head
 leaves the buffer at the end of the cycle in which its last valid slot is
-written, and the second group becomes the head in the next cycle. A blocked slot
-cannot deadlock, because every operation already in a queue waits only on older
-operations, and those are all written.
+steered, and the second group becomes the head in the next cycle. A steered
+operation is always written into its entry at the end of the following cycle.
+A blocked slot cannot deadlock, because every operation already in a queue
+waits only on older operations, and those are all steered.
 
 Readiness at write
 ------------------
@@ -226,7 +237,8 @@ Kinds
 
 An operation is of the ready kind when ``sb`` is 1 for both sources. It takes the
 lowest-numbered free ready entry, or the lowest-numbered free wakeup entry when
-no ready entry is free. Every other operation takes the lowest-numbered free
+no ready entry is free. An entry is free when it is not valid and not held by
+the write stage. Every other operation takes the lowest-numbered free
 wakeup entry. A ready-kind operation in a ready entry has no comparator. In a
 wakeup entry it is written ready and settled with src2 as its compared source.
 
@@ -262,9 +274,30 @@ source, and with the bus and age at which that source was found. When several
 live matches exist, the oldest age wins and then the lowest bus. A source found
 only in the scoreboard, or an invalid source, is settled.
 
-At the end of D1 each written slot with a valid destination clears that tag in
-the scoreboard, and the payload memory of its queue is written at the chosen
-entry with the slot's ``disp_op``.
+At the end of D1 each steered slot with a valid destination clears that tag in
+the scoreboard.
+
+Write stage
+-----------
+
+Each queue has one write stage register, so at most one operation per queue is
+in D2. At the end of D1 it takes the steered operation with its chosen entry,
+its fields, and the ready bit, bus and age of its compared source as the entry
+would have held them, with every kill bit of D1 applied, ``lsu_cancel``
+included. In D2 the held
+operation is treated as an entry of the array that is not yet valid.
+
+* Its compared source matches the eight buses of D2 as an entry's does. A match
+  makes it ready at age 0 on the lowest matching bus.
+* Without a match, a kill on its wake bus at age two in D2 clears its ready bit,
+  for every kill bit of D2, ``lsu_cancel`` included, and its age advances.
+* It cannot be picked in D2, and no swap or release can reach it.
+
+At the end of D2 the entry is written with the result and becomes valid, and the
+payload memory of its queue is written at that entry with the slot's
+``disp_op``. The entry is therefore in the same state as if it had been written
+at the end of D1 and had spent D2 in the array. Reset of ``clk`` empties the
+write stages.
 
 Predictor
 =========
@@ -366,7 +399,8 @@ the entry's fields into a copy that travels with the operation. Queues 0 to 4
 drive their bus with the destination tag in S+1. The copy notes whether a kill
 hit its compared source in S (its ready bit is then 0 in S+1) or hits it in S+1
 or S+2. A payload row is never read and written in one cycle, because a row is
-read only after its entry was granted and written only while its entry is free.
+read only after its entry was granted and written only while its entry is held
+by the write stage, which follows a free.
 
 Wakeup, kill and replay
 =======================
@@ -903,8 +937,8 @@ about 15 ps of setup.
 
 ``lsu_cancel``
    The cancel arrives 765 ps after the clock and must clear the ready bits of
-   all 128 entries, reach the dispatch readiness and the eight check stages, and
-   suppress two scoreboard sets. 1176 - 765 - 35 = 376 ps remain. The setup of
+   all 128 entries and of the eight write stages, reach the dispatch readiness
+   and the eight check stages, and suppress two scoreboard sets. 1176 - 765 - 35 = 376 ps remain. The setup of
    the ready flop leaves 361 ps, and the 5% derate leaves about 340 ps of path.
    The cancel gets its own buffer tree from the east edge, placed before the
    rest of the repair.
@@ -1119,7 +1153,8 @@ The workload run measures four figures.
 
 Each operation is confirmed once and at most six enter per cycle, so confirmed
 issues cannot exceed six per cycle over a long run. The issue rate is therefore
-a burst figure. The expected values from the pipeline are 6, 8, 1 and 5.
+a burst figure. The expected values from the pipeline are 6, 8, 1 and 6, so the latency sits
+at its limit.
 
 Open points
 ===========

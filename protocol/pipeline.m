@@ -2,7 +2,8 @@ const
   -- review fixes, each can be turned off to show its counterexample
   FIX_DR1: true;               -- history readiness at register read and at a swap
   FIX_DR2: true;               -- a kill in the select cycle drops the copy
-  FIX_DR3: true;               -- kills of the current cycle apply at write and at a swap
+  FIX_DR3: true;               -- kills of the current cycle apply at steering and at a swap
+  FIX_DR3_STAGE: true;         -- kills of D2 apply to the op in the write stage
   FIX_DR4: true;               -- a source written by an older slot in the same cycle waits
   FIX_SWAP_CANCEL: true;       -- a kill of the old compared source does not clear a swap
   FIX_STORE_CANCEL: true;      -- lsu_cancel kills only a load's own wakeup
@@ -59,9 +60,15 @@ type
     older: array[index_t] of boolean;
   end;
 
+  write_stage_rec_t: record
+    valid: boolean;
+    index: index_t;
+    entry: entry_rec_t;        -- as it will be written, older row undefined
+  end;
+
   slot_rec_t: record
     valid: boolean;
-    written: boolean;
+    written: boolean;          -- steered into the write stage
     queue: queue_t;
     dst: dst_t;
     src1: operand_t;
@@ -119,6 +126,7 @@ var
 
   -- queues
   entries: array[queue_t] of array[index_t] of entry_rec_t;
+  write_stage: array[queue_t] of write_stage_rec_t;
   grant: array[queue_t] of grant_rec_t;
   check: array[queue_t] of check_rec_t;
   credit_pulse: array[queue_t] of boolean;
@@ -267,6 +275,49 @@ begin
   endif;
 end;
 
+-- Comparator of a wakeup entry against the buses of this cycle.
+function bus_match(o: operand_t): match_t;
+var m: match_t;
+begin
+  m.found := false;
+  undefine m.bus;
+  undefine m.age;
+  if o.valid then
+    for b: queue_t do
+      if !m.found & bus_now[b].valid & bus_now[b].tag = o.id then
+        m.found := true;
+        m.bus := b;
+        m.age := 0;
+      endif;
+    endfor;
+  endif;
+  return m;
+end;
+
+-- Ready tracking of one cycle. A match wins over a kill.
+procedure track(var e: entry_rec_t; m: match_t; apply_kill: boolean);
+begin
+  if m.found then
+    e.ready := true;
+    e.wake_bus := m.bus;
+    e.wake_age := 1;
+  elsif apply_kill & e.ready & e.wake_age = 2 & kill_now[e.wake_bus] then
+    e.ready := false;
+    undefine e.wake_bus;
+    undefine e.wake_age;
+  elsif e.ready & e.wake_age < SETTLED then
+    e.wake_age := e.wake_age + 1;
+    if e.wake_age = SETTLED then
+      undefine e.wake_bus;
+    endif;
+  endif;
+end;
+
+function held(q: queue_t; i: index_t): boolean;
+begin
+  return write_stage[q].valid & write_stage[q].index = i;
+end;
+
 
 -- TAG LIFE
 
@@ -294,6 +345,9 @@ begin
         return true;
       endif;
     endfor;
+    if write_stage[q].valid & writes(write_stage[q].entry.dst, t) then
+      return true;
+    endif;
   endfor;
   if lsu_out.valid & writes(lsu_out.dst, t) then
     return true;
@@ -334,6 +388,9 @@ begin
         return true;
       endif;
     endfor;
+    if write_stage[q].valid & (names(write_stage[q].entry.compared, t) | names(write_stage[q].entry.other, t)) then
+      return true;
+    endif;
   endfor;
   return false;
 end;
@@ -369,6 +426,13 @@ begin
   undefine e.other;
   undefine e.dst;
   undefine e.older;
+end;
+
+procedure clear_write_stage(var w: write_stage_rec_t);
+begin
+  w.valid := false;
+  undefine w.index;
+  clear_entry(w.entry);
 end;
 
 procedure clear_slot(var s: slot_rec_t);
@@ -414,6 +478,7 @@ begin
     for i: index_t do
       clear_entry(entries[q][i]);
     endfor;
+    clear_write_stage(write_stage[q]);
     grant[q].valid := false;
     undefine grant[q].index;
     check[q].valid := false;
@@ -503,19 +568,12 @@ begin
   credits[q] := credits[q] - 1;
 end;
 
-rule "rename offers nothing"
-  phase = OFFER_FIRST
-==>
-begin
-  phase := CLOCK;
-end;
-
 ruleset q: queue_t; d: 0..2; a: choice_t; b: choice_t do
   rule "rename offers the first slot"
     phase = OFFER_FIRST & disp_ready & credits[q] > 0
-    & (d != 1 | new_tag(NO_TAG) != NO_TAG) & (d != 2 | q = LOAD)
+    & (d != 2 | q = LOAD) & a <= b & (a != b | a = NO_TAG)
     & (!WRITEBACK_BURST | (q = LOAD & d != 1 & a = NO_TAG & b = NO_TAG))
-    & a <= b & (a != b | a = NO_TAG)
+    & (d != 1 | new_tag(NO_TAG) != NO_TAG)
     & source_allowed(a, NO_TAG) & source_allowed(b, NO_TAG)
   ==>
   begin
@@ -528,18 +586,11 @@ ruleset q: queue_t; d: 0..2; a: choice_t; b: choice_t do
   end;
 endruleset;
 
-rule "rename closes a one-slot group"
-  phase = OFFER_SECOND
-==>
-begin
-  phase := CLOCK;
-end;
-
 ruleset q: queue_t; d: 0..2; a: choice_t; b: choice_t do
   rule "rename offers the second slot"
     phase = OFFER_SECOND & credits[q] > 0
-    & (d != 1 | new_tag(first_dst()) != NO_TAG) & (d != 2 | q = LOAD)
-    & a <= b & (a != b | a = NO_TAG)
+    & (d != 2 | q = LOAD) & a <= b & (a != b | a = NO_TAG)
+    & (d != 1 | new_tag(first_dst()) != NO_TAG)
     & source_allowed(a, first_dst()) & source_allowed(b, first_dst())
   ==>
   begin
@@ -560,10 +611,11 @@ begin
          & groups[0].slot[s].src1.valid & groups[0].slot[s].src2.valid;
 end;
 
+-- The clock can fire after any rename step, so a group of fewer slots, or
+-- none, takes no state of its own.
 ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
   rule "clock"
-    phase = CLOCK
-    & (!cancel | lsu_presented[3])
+    (!cancel | lsu_presented[3])
     & (wb > TAGS | (wb = OUTSIDE & WRITEBACK_BURST)
        | (wb < TAGS & missed[wb])
        | (wb < TAGS & cancel & history[LOAD][2].valid & history[LOAD][2].load_own & history[LOAD][2].tag = wb))
@@ -574,6 +626,7 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
     request: array[queue_t] of array[index_t] of boolean;
     picked: array[queue_t] of grant_rec_t;
     next_entries: array[queue_t] of array[index_t] of entry_rec_t;
+    next_write_stage: array[queue_t] of write_stage_rec_t;
     next_check: array[queue_t] of check_rec_t;
     confirm: array[queue_t] of boolean;
     freed: array[queue_t] of boolean;
@@ -587,8 +640,6 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
     old_kill_hit: boolean;
     swap: operand_t;
     blocked: boolean;
-    write_q: array[slot_t] of boolean;
-    write_index: array[slot_t] of index_t;
     written_now: array[slot_t] of boolean;
     written_dst: array[slot_t] of bus_tag_t;
     op: slot_rec_t;
@@ -652,33 +703,20 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
         match_bus[q][i].found := false;
         undefine match_bus[q][i].bus;
         undefine match_bus[q][i].age;
-        if e.valid & !is_ready_entry(q, i) & e.compared.valid then
-          for b: queue_t do
-            if !match_bus[q][i].found & bus_now[b].valid & bus_now[b].tag = e.compared.id then
-              match_bus[q][i].found := true;
-              match_bus[q][i].bus := b;
-              match_bus[q][i].age := 0;
-            endif;
-          endfor;
-        endif;
         if e.valid & !is_ready_entry(q, i) then
-          if match_bus[q][i].found then
-            e.ready := true;
-            e.wake_bus := match_bus[q][i].bus;
-            e.wake_age := 1;
-          elsif e.ready & e.wake_age = 2 & kill_now[e.wake_bus] then
-            e.ready := false;
-            undefine e.wake_bus;
-            undefine e.wake_age;
-          elsif e.ready & e.wake_age < SETTLED then
-            e.wake_age := e.wake_age + 1;
-            if e.wake_age = SETTLED then
-              undefine e.wake_bus;
-            endif;
-          endif;
+          match_bus[q][i] := bus_match(e.compared);
+          track(e, match_bus[q][i], true);
         endif;
         next_entries[q][i] := e;
       endfor;
+    endfor;
+
+    -- D2: WRITE STAGE TRACKS LIKE AN ENTRY
+    for q: queue_t do
+      if write_stage[q].valid & !is_ready_entry(q, write_stage[q].index) then
+        track(write_stage[q].entry, bus_match(write_stage[q].entry.compared), FIX_DR3_STAGE);
+      endif;
+      clear_write_stage(next_write_stage[q]);
     endfor;
 
     -- SELECT
@@ -785,13 +823,11 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
       endif;
     endfor;
 
-    -- D1: ENTRY WRITE
+    -- D1: STEERING INTO THE WRITE STAGES
     head_done := false;
     for s: slot_t do
-      write_q[s] := false;
       written_now[s] := false;
       written_dst[s] := NO_TAG;
-      undefine write_index[s];
     endfor;
     if groups[0].valid then
       blocked := false;
@@ -827,13 +863,14 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
 
           found_target := false;
           undefine target;
-          if ready_kind & op.queue = ALU & !entries[ALU][ALU_READY_ENTRY].valid then
+          if ready_kind & op.queue = ALU & !entries[ALU][ALU_READY_ENTRY].valid
+             & !held(ALU, ALU_READY_ENTRY) then
             found_target := true;
             target := ALU_READY_ENTRY;
           else
             for i: index_t do
               if !found_target & in_queue(op.queue, i) & !is_ready_entry(op.queue, i)
-                 & !entries[op.queue][i].valid then
+                 & !entries[op.queue][i].valid & !held(op.queue, i) then
                 found_target := true;
                 target := i;
               endif;
@@ -891,9 +928,9 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
                 undefine e.wake_age;
               endif;
             endif;
-            next_entries[op.queue][target] := e;
-            write_q[s] := true;
-            write_index[s] := target;
+            next_write_stage[op.queue].valid := true;
+            next_write_stage[op.queue].index := target;
+            next_write_stage[op.queue].entry := e;
             written_now[s] := true;
             if op.dst.valid & op.dst.id != OUTSIDE then
               written_dst[s] := op.dst.id;
@@ -907,7 +944,7 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
       end;
     endif;
 
-    -- END OF CYCLE: ENTRIES, FREES AND AGE ROWS
+    -- END OF CYCLE: FREES, ENTRY WRITE AND AGE ROWS
     for q: queue_t do
       if freed[q] then
         clear_entry(next_entries[q][check[q].index]);
@@ -924,16 +961,17 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
         endif;
       endfor;
     endfor;
-    for s: slot_t do
-      if write_q[s] then
-        op := groups[0].slot[s];
+    for q: queue_t do
+      if write_stage[q].valid then
+        target := write_stage[q].index;
+        assert !next_entries[q][target].valid "an entry is written only when free";
+        next_entries[q][target] := write_stage[q].entry;
         for k: index_t do
-          next_entries[op.queue][write_index[s]].older[k] :=
-            k != write_index[s] & next_entries[op.queue][k].valid;
+          next_entries[q][target].older[k] := k != target & next_entries[q][k].valid;
         endfor;
         for k: index_t do
-          if k != write_index[s] & next_entries[op.queue][k].valid then
-            next_entries[op.queue][k].older[write_index[s]] := false;
+          if k != target & next_entries[q][k].valid then
+            next_entries[q][k].older[target] := false;
           endif;
         endfor;
       endif;
@@ -1061,6 +1099,7 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
     -- END OF CYCLE: QUEUE REGISTERS
     for q: queue_t do
       entries[q] := next_entries[q];
+      write_stage[q] := next_write_stage[q];
       grant[q] := picked[q];
       check[q] := next_check[q];
     endfor;
@@ -1155,7 +1194,8 @@ end;
 
 invariant "every credit is held exactly once"
   forall q: queue_t do
-    credits[q] + (credit_pulse[q] ? 1 : 0) + unwritten(q) + valid_entries(q) = queue_size(q)
+    credits[q] + (credit_pulse[q] ? 1 : 0) + unwritten(q) + (write_stage[q].valid ? 1 : 0) + valid_entries(q)
+      = queue_size(q)
   end;
 
 invariant "entries outside a queue stay empty"
@@ -1184,6 +1224,9 @@ begin
         n := n + 1;
       endif;
     endfor;
+    if write_stage[q].valid & writes(write_stage[q].entry.dst, t) then
+      n := n + 1;
+    endif;
   endfor;
   if lsu_out.valid & writes(lsu_out.dst, t) then
     n := n + 1;
@@ -1209,16 +1252,24 @@ invariant "the scoreboard marks only values that exist"
   forall t: tag_t do scoreboard[t] -> available[t] end;
 
 invariant "a ready entry holds marked sources"
-  entries[ALU][ALU_READY_ENTRY].valid
-    -> (marked(entries[ALU][ALU_READY_ENTRY].compared) & marked(entries[ALU][ALU_READY_ENTRY].other));
+  (entries[ALU][ALU_READY_ENTRY].valid
+    -> (marked(entries[ALU][ALU_READY_ENTRY].compared) & marked(entries[ALU][ALU_READY_ENTRY].other)))
+  & (held(ALU, ALU_READY_ENTRY)
+    -> (marked(write_stage[ALU].entry.compared) & marked(write_stage[ALU].entry.other)));
 
 -- A waiting entry whose compared source is marked and not waiting in the
 -- writeback buffer will never see another broadcast of it.
+function lost_wakeup(q: queue_t; i: index_t; e: entry_rec_t): boolean;
+begin
+  return !is_ready_entry(q, i) & !e.ready & e.compared.valid
+         & scoreboard[e.compared.id] & !pending_writeback(e.compared.id);
+end;
+
 invariant "no entry waits on a wakeup that has passed"
-  forall q: queue_t do forall i: index_t do
-    (entries[q][i].valid & !is_ready_entry(q, i) & !entries[q][i].ready & entries[q][i].compared.valid)
-      -> (!scoreboard[entries[q][i].compared.id] | pending_writeback(entries[q][i].compared.id))
-  end end;
+  forall q: queue_t do
+    (forall i: index_t do !(entries[q][i].valid & lost_wakeup(q, i, entries[q][i])) end)
+    & !(write_stage[q].valid & lost_wakeup(q, write_stage[q].index, write_stage[q].entry))
+  end;
 
 invariant "a reused tag has no broadcast still to come"
   forall t: tag_t do reusable(t) -> !pending_writeback(t) end;

@@ -64,6 +64,9 @@ check pipeline_no_dr2 "$out/pipeline_no_dr2.m" "confirmed with its"
 variant "$here/pipeline.m" FIX_DR3 false pipeline_no_dr3
 check pipeline_no_dr3 "$out/pipeline_no_dr3.m" "confirmed with its"
 
+variant "$here/pipeline.m" FIX_DR3_STAGE false pipeline_no_dr3_stage
+check pipeline_no_dr3_stage "$out/pipeline_no_dr3_stage.m" "confirmed with its"
+
 variant "$here/pipeline.m" FIX_DR4 false pipeline_no_dr4
 check pipeline_no_dr4 "$out/pipeline_no_dr4.m" "a ready entry holds marked sources"
 

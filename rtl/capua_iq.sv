@@ -140,8 +140,6 @@ module capua_iq
   logic [SLOTS*TAG_W-1:0]      clear_tag;
   logic [QUEUES-1:0]           free_ready_entry;
   logic [QUEUES-1:0]           free_wake_entry;
-  logic [QUEUES*5-1:0]         free_ready_index;
-  logic [QUEUES*5-1:0]         free_wake_index;
   logic [QUEUES-1:0]           write_valid;
   logic [QUEUES-1:0]           write_ready_kind;
   logic [QUEUES-1:0]           write_dst_valid;
@@ -157,9 +155,7 @@ module capua_iq
   logic [QUEUES-1:0]           write_pc_valid;
   logic [QUEUES*PC_W-1:0]      write_pc_index;
   logic [QUEUES*COUNTER_W-1:0] write_counter;
-  logic [QUEUES-1:0]           payload_write_enable;
-  logic [QUEUES*5-1:0]         payload_write_addr;
-  logic [QUEUES*OP_W-1:0]      payload_write_data;
+  logic [QUEUES*OP_W-1:0]      write_op;
   logic                        group_event;
   logic [2:0]                  write_count;
   logic                        hold_event;
@@ -199,8 +195,6 @@ module capua_iq
     .hist_killed          (hist_killed),
     .free_ready_entry     (free_ready_entry),
     .free_wake_entry      (free_wake_entry),
-    .free_ready_index     (free_ready_index),
-    .free_wake_index      (free_wake_index),
     .write_valid          (write_valid),
     .write_ready_kind     (write_ready_kind),
     .write_dst_valid      (write_dst_valid),
@@ -216,9 +210,7 @@ module capua_iq
     .write_pc_valid       (write_pc_valid),
     .write_pc_index       (write_pc_index),
     .write_counter        (write_counter),
-    .payload_write_enable (payload_write_enable),
-    .payload_write_addr   (payload_write_addr),
-    .payload_write_data   (payload_write_data),
+    .write_op             (write_op),
     .group_event          (group_event),
     .write_count          (write_count),
     .hold_event           (hold_event),
@@ -263,64 +255,69 @@ module capua_iq
   logic [QUEUES-1:0]        s3_wrong_guess;
   logic [QUEUES-1:0]        s3_kill_drop;
   logic [QUEUES*OP_W-1:0]   payload_data;
+  logic [QUEUES-1:0]        payload_write_enable;
+  logic [QUEUES*5-1:0]      payload_write_addr;
+  logic [QUEUES*OP_W-1:0]   payload_write_data;
 
   for (genvar q = 0; q < QUEUES; q++) begin : gen_queue
     iq_queue #(
       .QUEUE   (q),
       .ENTRIES (ENTRIES)
     ) queue (
-      .clk                (clk),
-      .clk_reset          (clk_reset),
-      .scan_en            (scan_en),
-      .free_ready_entry   (free_ready_entry[q]),
-      .free_wake_entry    (free_wake_entry[q]),
-      .free_ready_index   (free_ready_index[q*5 +: 5]),
-      .free_wake_index    (free_wake_index[q*5 +: 5]),
-      .write_valid        (write_valid[q]),
-      .write_ready_kind   (write_ready_kind[q]),
-      .write_dst_valid    (write_dst_valid[q]),
-      .write_dst_tag      (write_dst_tag[q*TAG_W +: TAG_W]),
-      .write_src1_valid   (write_src1_valid[q]),
-      .write_src1_tag     (write_src1_tag[q*TAG_W +: TAG_W]),
-      .write_src2_valid   (write_src2_valid[q]),
-      .write_src2_tag     (write_src2_tag[q*TAG_W +: TAG_W]),
-      .write_compare_src2 (write_compare_src2[q*4 +: 4]),
-      .write_ready        (write_ready[q*4 +: 4]),
-      .write_wake_bus     (write_wake_bus[q*12 +: 12]),
-      .write_wake_age     (write_wake_age[q*8 +: 8]),
-      .write_pc_valid     (write_pc_valid[q]),
-      .write_pc_index     (write_pc_index[q*PC_W +: PC_W]),
-      .write_counter      (write_counter[q*COUNTER_W +: COUNTER_W]),
-      .bus_valid          (bus_valid),
-      .bus_tag            (bus_tag),
-      .bus_kill           (bus_kill),
-      .hist_valid         (hist_valid),
-      .hist_tag           (hist_tag),
-      .hist_killed        (hist_killed),
-      .pick_block         (q >= 6 ? wb_skip[q % 2] : 1'b0),
-      .writeback_valid    (set_valid[QUEUES +: 2]),
-      .writeback_tag      (set_tag[QUEUES*TAG_W +: 2*TAG_W]),
-      .grant_valid        (grant_valid[q]),
-      .grant_index        (grant_index[q*5 +: 5]),
-      .own_bus_valid      (own_bus_valid[q]),
-      .own_bus_tag        (own_bus_tag[q*TAG_W +: TAG_W]),
-      .check_tag          (check_tag[q*TAG_W +: TAG_W]),
-      .check_marked       (check_marked[q]),
-      .s2_valid           (s2_valid[q]),
-      .s2_confirm         (s2_confirm[q]),
-      .s2_broadcast       (s2_broadcast[q]),
-      .s2_dst_valid       (s2_dst_valid[q]),
-      .s2_dst_tag         (s2_dst_tag[q*TAG_W +: TAG_W]),
-      .s2_src1_valid      (s2_src1_valid[q]),
-      .s2_src1_tag        (s2_src1_tag[q*TAG_W +: TAG_W]),
-      .s2_src2_valid      (s2_src2_valid[q]),
-      .s2_src2_tag        (s2_src2_tag[q*TAG_W +: TAG_W]),
-      .s3_confirm         (s3_confirm[q]),
-      .s3_wrong_guess     (s3_wrong_guess[q]),
-      .s3_kill_drop       (s3_kill_drop[q]),
-      .train_valid        (train_valid[q]),
-      .train_index        (train_index[q*PC_W +: PC_W]),
-      .train_counter      (train_counter[q*COUNTER_W +: COUNTER_W])
+      .clk                  (clk),
+      .clk_reset            (clk_reset),
+      .scan_en              (scan_en),
+      .free_ready_entry     (free_ready_entry[q]),
+      .free_wake_entry      (free_wake_entry[q]),
+      .write_valid          (write_valid[q]),
+      .write_ready_kind     (write_ready_kind[q]),
+      .write_dst_valid      (write_dst_valid[q]),
+      .write_dst_tag        (write_dst_tag[q*TAG_W +: TAG_W]),
+      .write_src1_valid     (write_src1_valid[q]),
+      .write_src1_tag       (write_src1_tag[q*TAG_W +: TAG_W]),
+      .write_src2_valid     (write_src2_valid[q]),
+      .write_src2_tag       (write_src2_tag[q*TAG_W +: TAG_W]),
+      .write_compare_src2   (write_compare_src2[q*4 +: 4]),
+      .write_ready          (write_ready[q*4 +: 4]),
+      .write_wake_bus       (write_wake_bus[q*12 +: 12]),
+      .write_wake_age       (write_wake_age[q*8 +: 8]),
+      .write_pc_valid       (write_pc_valid[q]),
+      .write_pc_index       (write_pc_index[q*PC_W +: PC_W]),
+      .write_counter        (write_counter[q*COUNTER_W +: COUNTER_W]),
+      .write_op             (write_op[q*OP_W +: OP_W]),
+      .payload_write_enable (payload_write_enable[q]),
+      .payload_write_addr   (payload_write_addr[q*5 +: 5]),
+      .payload_write_data   (payload_write_data[q*OP_W +: OP_W]),
+      .bus_valid            (bus_valid),
+      .bus_tag              (bus_tag),
+      .bus_kill             (bus_kill),
+      .hist_valid           (hist_valid),
+      .hist_tag             (hist_tag),
+      .hist_killed          (hist_killed),
+      .pick_block           (q >= 6 ? wb_skip[q % 2] : 1'b0),
+      .writeback_valid      (set_valid[QUEUES +: 2]),
+      .writeback_tag        (set_tag[QUEUES*TAG_W +: 2*TAG_W]),
+      .grant_valid          (grant_valid[q]),
+      .grant_index          (grant_index[q*5 +: 5]),
+      .own_bus_valid        (own_bus_valid[q]),
+      .own_bus_tag          (own_bus_tag[q*TAG_W +: TAG_W]),
+      .check_tag            (check_tag[q*TAG_W +: TAG_W]),
+      .check_marked         (check_marked[q]),
+      .s2_valid             (s2_valid[q]),
+      .s2_confirm           (s2_confirm[q]),
+      .s2_broadcast         (s2_broadcast[q]),
+      .s2_dst_valid         (s2_dst_valid[q]),
+      .s2_dst_tag           (s2_dst_tag[q*TAG_W +: TAG_W]),
+      .s2_src1_valid        (s2_src1_valid[q]),
+      .s2_src1_tag          (s2_src1_tag[q*TAG_W +: TAG_W]),
+      .s2_src2_valid        (s2_src2_valid[q]),
+      .s2_src2_tag          (s2_src2_tag[q*TAG_W +: TAG_W]),
+      .s3_confirm           (s3_confirm[q]),
+      .s3_wrong_guess       (s3_wrong_guess[q]),
+      .s3_kill_drop         (s3_kill_drop[q]),
+      .train_valid          (train_valid[q]),
+      .train_index          (train_index[q*PC_W +: PC_W]),
+      .train_counter        (train_counter[q*COUNTER_W +: COUNTER_W])
     );
 
     iq_payload_ram payload (

@@ -40,8 +40,6 @@ module iq_dispatch
 
   input  logic [QUEUES-1:0]           free_ready_entry,
   input  logic [QUEUES-1:0]           free_wake_entry,
-  input  logic [QUEUES*5-1:0]         free_ready_index,
-  input  logic [QUEUES*5-1:0]         free_wake_index,
 
   output logic [QUEUES-1:0]           write_valid,
   output logic [QUEUES-1:0]           write_ready_kind,
@@ -58,10 +56,7 @@ module iq_dispatch
   output logic [QUEUES-1:0]           write_pc_valid,
   output logic [QUEUES*PC_W-1:0]      write_pc_index,
   output logic [QUEUES*COUNTER_W-1:0] write_counter,
-
-  output logic [QUEUES-1:0]           payload_write_enable,
-  output logic [QUEUES*5-1:0]         payload_write_addr,
-  output logic [QUEUES*OP_W-1:0]      payload_write_data,
+  output logic [QUEUES*OP_W-1:0]      write_op,
 
   output logic                        group_event,
   output logic [2:0]                  write_count,
@@ -358,7 +353,7 @@ module iq_dispatch
     write_pc_valid = '0;
     write_pc_index = '0;
     write_counter = '0;
-    payload_write_data = '0;
+    write_op = '0;
     for (int q = 0; q < QUEUES; q++) begin
       for (int s = 0; s < SLOTS; s++) begin
         if (oldest_slot[q][s]) begin
@@ -377,7 +372,7 @@ module iq_dispatch
           write_pc_valid[q] = head[s].pc_valid;
           write_pc_index[q*PC_W +: PC_W] = head[s].pc_index;
           write_counter[q*COUNTER_W +: COUNTER_W] = head[s].counter;
-          payload_write_data[q*OP_W +: OP_W] = head[s].op;
+          write_op[q*OP_W +: OP_W] = head[s].op;
         end
       end
     end
@@ -466,21 +461,11 @@ module iq_dispatch
     end
   end
 
-  // PAYLOAD WRITE
+  // EVENTS
   logic [QUEUES-1:0] into_ready_entry;
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      into_ready_entry[q] = write_ready_kind[q] & free_ready_entry[q];
-      payload_write_enable[q] = write_valid[q];
-      if (into_ready_entry[q])
-        payload_write_addr[q*5 +: 5] = free_ready_index[q*5 +: 5];
-      else
-        payload_write_addr[q*5 +: 5] = free_wake_index[q*5 +: 5];
-    end
-  end
+  assign into_ready_entry = write_ready_kind & free_ready_entry;
 
-  // EVENTS
   always_comb begin
     write_count = '0;
     ready_write_count = '0;

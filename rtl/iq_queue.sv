@@ -12,8 +12,6 @@ module iq_queue
   // WRITE FROM DISPATCH
   output logic         free_ready_entry,
   output logic         free_wake_entry,
-  output logic [4:0]   free_ready_index,
-  output logic [4:0]   free_wake_index,
   input  logic         write_valid,
   input  logic         write_ready_kind,
   input  logic         write_dst_valid,
@@ -29,6 +27,12 @@ module iq_queue
   input  logic         write_pc_valid,
   input  logic [11:0]  write_pc_index,
   input  logic [1:0]   write_counter,
+  input  logic [45:0]  write_op,
+
+  // PAYLOAD WRITE
+  output logic         payload_write_enable,
+  output logic [4:0]   payload_write_addr,
+  output logic [45:0]  payload_write_data,
 
   // TAG BUSES
   input  logic [7:0]   bus_valid,
@@ -95,6 +99,25 @@ module iq_queue
 
   localparam int VIEW_W = 3 * (1 + TAG_W) + 2 + PC_W + COUNTER_W + 6;
 
+  // Next wakeup state of an entry, one per load kill case
+  typedef struct packed {
+    logic       ready;
+    logic [2:0] wake_bus;
+    logic [1:0] wake_age;
+  } wake_next_t;
+
+  localparam int NEXT_W = 6;
+
+  // Wakeup state of the operation in the write stage
+  typedef struct packed {
+    logic       compare_src2;
+    logic       ready;
+    logic [2:0] wake_bus;
+    logic [1:0] wake_age;
+  } held_wake_t;
+
+  localparam int HELD_W = 7;
+
   function automatic logic [1:0] next_age(input logic [1:0] age);
     if (age == AGE_SETTLED)
       return AGE_SETTLED;
@@ -135,6 +158,20 @@ module iq_queue
   logic [PAIRS-1:0]                         older_pair;   // entry k older than entry j
   entry_view_t                              view [ENTRIES];
 
+  // WRITE STAGE STATE
+  logic [ENTRIES-1:0]       stage_entry;      // entry of the held operation, none when empty
+  held_wake_t               stage_wake;
+  logic                     stage_dst_valid;
+  logic [TAG_W-1:0]         stage_dst_tag;
+  logic                     stage_src1_valid;
+  logic [TAG_W-1:0]         stage_src1_tag;
+  logic                     stage_src2_valid;
+  logic [TAG_W-1:0]         stage_src2_tag;
+  logic                     stage_pc_valid;
+  logic [PC_W-1:0]          stage_pc_index;
+  logic [COUNTER_W-1:0]     stage_counter;
+  logic [OP_W-1:0]          stage_op;
+
   // CHECK STAGE STATE
   logic                     s2_valid_q;
   logic [ENTRIES-1:0]       s2_entry;
@@ -172,32 +209,28 @@ module iq_queue
   logic [2:0]               s3_other_bus1;
 
   // FREE ENTRIES
+  // The entry held by the write stage is not valid yet, but it is taken.
+  logic [ENTRIES-1:0] taken;
   logic [ENTRIES-1:0] first_free;
   logic               wake_full;
   logic               ready_full;
   logic               use_ready_entry;
-  logic [ENTRIES-1:0] write_entry;
+  logic [ENTRIES-1:0] steer_entry;   // chosen in D1
+  logic [ENTRIES-1:0] write_entry;   // written at the end of D2
+
+  assign taken = valid | stage_entry;
 
   always_comb begin
     wake_full = 1'b1;
     for (int i = 0; i < WAKE_ENTRIES; i++) begin
-      first_free[i] = !valid[i] && wake_full;
-      wake_full = wake_full && valid[i];
+      first_free[i] = !taken[i] && wake_full;
+      wake_full = wake_full && taken[i];
     end
     ready_full = 1'b1;
     for (int i = WAKE_ENTRIES; i < ENTRIES; i++) begin
-      first_free[i] = !valid[i] && ready_full;
-      ready_full = ready_full && valid[i];
+      first_free[i] = !taken[i] && ready_full;
+      ready_full = ready_full && taken[i];
     end
-  end
-
-  always_comb begin
-    free_wake_index = '0;
-    for (int i = 0; i < WAKE_ENTRIES; i++)
-      free_wake_index = free_wake_index | ({5{first_free[i]}} & 5'(i));
-    free_ready_index = '0;
-    for (int i = WAKE_ENTRIES; i < ENTRIES; i++)
-      free_ready_index = free_ready_index | ({5{first_free[i]}} & 5'(i));
   end
 
   assign free_wake_entry = !wake_full;
@@ -207,13 +240,102 @@ module iq_queue
   always_comb
     for (int i = 0; i < ENTRIES; i++)
       if (i < WAKE_ENTRIES)
-        write_entry[i] = write_valid && !use_ready_entry && first_free[i];
+        steer_entry[i] = write_valid && !use_ready_entry && first_free[i];
       else
-        write_entry[i] = write_valid && use_ready_entry && first_free[i];
+        steer_entry[i] = write_valid && use_ready_entry && first_free[i];
+
+  // WRITE STAGE
+  // The load kills of D1 pick the wakeup state of the compared source, aged as an entry written
+  // in D1 would hold it.
+  held_wake_t [CASES-1:0] steer_case;
+  held_wake_t             steer_wake;
+
+  always_comb
+    for (int c = 0; c < CASES; c++) begin
+      steer_case[c].compare_src2 = write_compare_src2[c];
+      steer_case[c].ready = write_ready[c];
+      steer_case[c].wake_bus = write_wake_bus[c*3 +: 3];
+      steer_case[c].wake_age = next_age(write_wake_age[c*2 +: 2]);
+    end
+
+  iq_kill_select #(
+    .WIDTH (HELD_W)
+  ) u_steer_select (
+    .value0 (steer_case[0]),
+    .value1 (steer_case[1]),
+    .value2 (steer_case[2]),
+    .value3 (steer_case[3]),
+    .kill   (load_kill),
+    .value  (steer_wake)
+  );
+
+  always_ff @(posedge clk)
+    if (clk_reset)
+      stage_entry <= '0;
+    else
+      stage_entry <= steer_entry;
+
+  always_ff @(posedge clk) begin
+    stage_wake <= steer_wake;
+    stage_dst_valid <= write_dst_valid;
+    stage_dst_tag <= write_dst_tag;
+    stage_src1_valid <= write_src1_valid;
+    stage_src1_tag <= write_src1_tag;
+    stage_src2_valid <= write_src2_valid;
+    stage_src2_tag <= write_src2_tag;
+    stage_pc_valid <= write_pc_valid;
+    stage_pc_index <= write_pc_index;
+    stage_counter <= write_counter;
+    stage_op <= write_op;
+  end
+
+  assign write_entry = stage_entry;
+
+  // PAYLOAD WRITE
+  assign payload_write_enable = |stage_entry;
+  assign payload_write_data = stage_op;
+
+  always_comb begin
+    payload_write_addr = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      payload_write_addr = payload_write_addr | ({5{stage_entry[i]}} & 5'(i));
+  end
 
   // WAKEUP
   logic [WAKE_ENTRIES-1:0]      match;
   logic [WAKE_ENTRIES-1:0][2:0] match_bus;
+
+  // HELD OPERATION
+  // In D2 the held operation tracks its compared source as an entry does, and the entry takes the
+  // result at its write.
+  logic                   held_compare_valid;
+  logic [TAG_W-1:0]       held_compare_tag;
+  logic [BUSES-1:0]       held_hits;
+  logic                   held_match;
+  logic [BUSES-1:0]       held_wake_select;
+  wake_next_t [CASES-1:0] held_case;
+
+  assign held_compare_valid = stage_wake.compare_src2 ? stage_src2_valid : stage_src1_valid;
+  assign held_compare_tag = stage_wake.compare_src2 ? stage_src2_tag : stage_src1_tag;
+
+  always_comb
+    for (int b = 0; b < BUSES; b++)
+      held_hits[b] = bus_valid[b] && bus_tag[b*TAG_W +: TAG_W] == held_compare_tag;
+
+  assign held_match = held_compare_valid && |held_hits;
+  assign held_wake_select = BUSES'(1) << stage_wake.wake_bus;
+
+  always_comb
+    for (int c = 0; c < CASES; c++)
+      if (held_match) begin
+        held_case[c].ready = 1'b1;
+        held_case[c].wake_bus = lowest(held_hits);
+        held_case[c].wake_age = 2'd1;
+      end else begin
+        held_case[c].ready = stage_wake.ready && !(stage_wake.wake_age == 2'd2 && |(held_wake_select & case_kill(2'(c))));
+        held_case[c].wake_bus = stage_wake.wake_bus;
+        held_case[c].wake_age = next_age(stage_wake.wake_age);
+      end
 
   // AGE-ORDERED PICK
   logic                            pick_blocked;
@@ -324,18 +446,8 @@ module iq_queue
 
   // NEXT WAKEUP STATE
   // Each case of the load kills gets the whole next wakeup state of every entry, so the kill
-  // bits pick one as the last gate, also for the write fields and the swap. A swap takes its
+  // bits pick one as the last gate, also for the held operation and the swap. A swap takes its
   // readiness from the new compared source alone, ahead of any match or kill.
-  typedef struct packed {
-    logic       ready;
-    logic       swap;
-    logic [2:0] wake_bus;
-    logic [1:0] wake_age;
-  } wake_next_t;
-
-  localparam int NEXT_W = 7;
-
-  logic [WAKE_ENTRIES-1:0]                  swap_state;
   wake_next_t [CASES-1:0][WAKE_ENTRIES-1:0] next_case;
   wake_next_t [WAKE_ENTRIES-1:0]            next_state;
 
@@ -344,15 +456,12 @@ module iq_queue
       logic [BUSES-1:0] wake_select;
       wake_select = BUSES'(1) << wake_bus[i];
       for (int c = 0; c < CASES; c++) begin
-        next_case[c][i].swap = write_entry[i] ? write_compare_src2[c] : !swap_state[i];
         if (swap_entry[i]) begin
           next_case[c][i].ready = swap_ready_case[c];
           next_case[c][i].wake_bus = swap_bus;
           next_case[c][i].wake_age = swap_age_case[c];
         end else if (write_entry[i]) begin
-          next_case[c][i].ready = write_ready[c];
-          next_case[c][i].wake_bus = write_wake_bus[c*3 +: 3];
-          next_case[c][i].wake_age = next_age(write_wake_age[c*2 +: 2]);
+          next_case[c][i] = held_case[c];
         end else if (match[i]) begin
           next_case[c][i].ready = 1'b1;
           next_case[c][i].wake_bus = match_bus[i];
@@ -401,12 +510,12 @@ module iq_queue
     );
 
     always_ff @(posedge field_clk) begin
-      dst_valid_q <= write_dst_valid;
-      dst_tag_q <= write_dst_tag;
-      src1_valid_q <= write_src1_valid;
-      src1_tag_q <= write_src1_tag;
-      src2_valid_q <= write_src2_valid;
-      src2_tag_q <= write_src2_tag;
+      dst_valid_q <= stage_dst_valid;
+      dst_tag_q <= stage_dst_tag;
+      src1_valid_q <= stage_src1_valid;
+      src1_tag_q <= stage_src1_tag;
+      src2_valid_q <= stage_src2_valid;
+      src2_tag_q <= stage_src2_tag;
     end
 
     if (i < WAKE_ENTRIES) begin : g_wake
@@ -428,19 +537,18 @@ module iq_queue
       );
 
       always_ff @(posedge field_clk) begin
-        pc_valid_q <= write_pc_valid;
-        pc_index_q <= write_pc_index;
+        pc_valid_q <= stage_pc_valid;
+        pc_index_q <= stage_pc_index;
       end
 
-      always_ff @(posedge swap_clk) begin
-        swap_q <= next_state[i].swap;
-        if (write_entry[i])
-          counter_q <= write_counter;
-        else
+      always_ff @(posedge swap_clk)
+        if (write_entry[i]) begin
+          swap_q <= stage_wake.compare_src2;
+          counter_q <= stage_counter;
+        end else begin
+          swap_q <= !swap_q;
           counter_q <= s3_counter;
-      end
-
-      assign swap_state[i] = swap_q;
+        end
 
       // Comparator on the compared source
       always_comb begin
@@ -693,6 +801,10 @@ module iq_queue
   always_ff @(posedge clk)
     if (!clk_reset && write_valid)
       assert (use_ready_entry || free_wake_entry);
+
+  always_ff @(posedge clk)
+    if (!clk_reset)
+      assert (!(|(stage_entry & valid)));
 
   // Both sources of a ready entry were marked at write, so its check cannot fail.
   always_ff @(posedge clk)

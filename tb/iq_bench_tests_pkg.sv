@@ -2,6 +2,9 @@ package iq_bench_tests_pkg;
   import iq_tb_types_pkg::*;
   import iq_bench_pkg::*;
 
+  // Cycles from the transfer cycle of a group (D0) to its earliest select
+  localparam int TRANSFER_TO_SELECT = 3;
+
   function automatic bit [31:0] id_value();
     return {16'h4951, 8'(entries), 8'h01};
   endfunction
@@ -469,8 +472,9 @@ package iq_bench_tests_pkg;
       drain();
     endtask
 
-    // X is written m cycles after load L leaves, so m = 2 writes it in the
-    // cycle of L's cancel
+    // X is presented m cycles after load L leaves. For m = 1 X is in its
+    // write stage (D2) in the cycle of L's cancel, with L's wakeup at age 2,
+    // and for m = 2 it is steered (D1) in that cycle.
     task cancel_in_write_case(int m);
       bench_op l = missed_load(6, "L");
       bench_op x = op_on(3, 1'b1, "X");
@@ -480,7 +484,96 @@ package iq_bench_tests_pkg;
       send_at(l.leave_cycle + m, x);
       lsu.free_writeback(l, l.leave_cycle + 14);
       wait_left(x);
-      $display("cancel in write case %0d: L left %0d cancel %0d, X written %0d, left %0d", m, l.leave_cycle, l.cancel_cycle, x.dispatch_cycle + 1, x.leave_cycle);
+      if (x.dispatch_cycle + 3 - m != l.cancel_cycle)
+        fail($sformatf("bench: cancel in write case %0d missed its cycle (X transfer %0d, cancel %0d)", m, x.dispatch_cycle, l.cancel_cycle));
+      $display("cancel in write case %0d: L left %0d cancel %0d, X steered %0d, written %0d, left %0d", m, l.leave_cycle, l.cancel_cycle,
+               x.dispatch_cycle + 1, x.dispatch_cycle + 2, x.leave_cycle);
+      drain();
+    endtask
+
+    // X compares the tag of a producer whose bus carries it "offset" cycles
+    // after X's write stage (D2), so offset 0 must be caught by the write
+    // stage itself. The producer is the writeback of parked load L (kind 0),
+    // or is woken by it: a single-cycle operation (1), a multiply (2) or a
+    // load that hits (3). Each is broadcast a fixed delay after the writeback.
+    task write_stage_wakeup_case(int kind, int queue, int offset);
+      int delay [4] = '{1, 2, 4, 5};
+      bench_op l = missed_load(6, "L");
+      bench_op p = null;
+      bench_op x = op_on(queue, 1'b1, "X");
+      int transfer;
+      int broadcast;
+      park_load(l);
+      case (kind)
+        1: p = op_on(0, 1'b1, "single-cycle producer");
+        2: p = op_on(5, 1'b1, "multiply producer");
+        3: p = op_on(7, 1'b1, "load producer");
+        default: ;
+      endcase
+      if (p != null) begin
+        p.depend(1, l);
+        send(p);
+        settle();
+      end
+
+      transfer = cycle + 8;
+      x.ready_source(0);
+      x.depend(1, p == null ? l : p);
+      send_at(transfer, x);
+      lsu.free_writeback(l, transfer + 2 + offset - delay[kind]);
+      wait_left(x);
+
+      case (kind)
+        0: broadcast = l.writeback_cycle + 1;
+        1: broadcast = p.leave_cycle - 2;
+        2: broadcast = p.leave_cycle;
+        default: broadcast = p.leave_cycle + 1;
+      endcase
+      if (broadcast - (x.dispatch_cycle + 2) != offset)
+        fail($sformatf("bench: write stage wakeup case %0d/%0d missed its cycle (X transfer %0d, broadcast %0d)", kind, offset, x.dispatch_cycle, broadcast));
+      $display("write stage wakeup case kind %0d queue %0d offset %0d: X transfer %0d, broadcast %0d, X left %0d", kind, queue, offset,
+               x.dispatch_cycle, broadcast, x.leave_cycle);
+      drain();
+    endtask
+
+    // X compares producer P, whose tag at age 2 is killed "offset" cycles
+    // after X's write stage (D2). A single-cycle P compares load LA and guesses
+    // wrong, because its other source LB missed, so its kill follows two
+    // cycles after its broadcast. A load P misses and is cancelled.
+    task write_stage_kill_case(bit load_producer, int offset);
+      bench_op la = missed_load(6, "LA");
+      bench_op lb = missed_load(7, "LB");
+      bench_op p = load_producer ? missed_load(7, "P") : op_on(0, 1'b1, "P");
+      bench_op x = op_on(3, 1'b1, "X");
+      bit [47:0] guesses;
+      int transfer;
+      int kill;
+      park_loads(la, lb);
+      if (!load_producer)
+        p.depend(0, lb);
+      p.depend(1, la);
+      send(p);
+      settle();
+
+      guesses = model.counter(5);
+      transfer = cycle + 8;
+      x.ready_source(0);
+      x.depend(1, p);
+      send_at(transfer, x);
+      lsu.free_writeback(la, transfer + 2 + offset - (load_producer ? 7 : 4));
+      wait_cycle(transfer + 16);
+      if (load_producer)
+        lsu.free_writeback(p, cycle + 1);
+      lsu.free_writeback(lb, cycle + 2);
+      wait_left(x);
+
+      kill = load_producer ? p.cancel_cycle : la.writeback_cycle + 4;
+      if (kill - (x.dispatch_cycle + 2) != offset)
+        fail($sformatf("bench: write stage kill case %0d/%0d missed its cycle (X transfer %0d, kill %0d)", load_producer, offset, x.dispatch_cycle, kill));
+      if (!load_producer && model.counter(5) == guesses)
+        fail($sformatf("%s made no wrong guess", p.name()));
+      $display("write stage kill case load %0d offset %0d: X transfer %0d, kill %0d, P left %0d, X left %0d", load_producer, offset,
+               x.dispatch_cycle, kill, p.leave_cycle, x.leave_cycle);
       drain();
     endtask
 
@@ -499,7 +592,7 @@ package iq_bench_tests_pkg;
       send(p, z);
       while (l.dispatch_cycle < 0)
         tick();
-      lsu.free_writeback(l2, l.dispatch_cycle + 5 + offset);
+      lsu.free_writeback(l2, l.dispatch_cycle + TRANSFER_TO_SELECT + 3 + offset);
       wait_left(l);
       lsu.free_writeback(l, l.leave_cycle + 16);
       wait_left(z);
@@ -608,6 +701,17 @@ package iq_bench_tests_pkg;
         cancel_in_swap_case(offset);
       kill_ripple_case(6);
       kill_ripple_case(3);
+
+      // A missed wakeup hangs its consumer, so these cases run last
+      for (int offset = -1; offset <= 1; offset++) begin
+        write_stage_kill_case(1'b0, offset);
+        write_stage_kill_case(1'b1, offset);
+      end
+      for (int kind = 0; kind < 4; kind++)
+        for (int offset = -2; offset <= 1; offset++) begin
+          write_stage_wakeup_case(kind, 1, offset);
+          write_stage_wakeup_case(kind, 7, offset);
+        end
       drain();
       read_counters();
       drain();
@@ -894,7 +998,7 @@ package iq_bench_tests_pkg;
       send(store);
       while (store.dispatch_cycle < 0)
         tick();
-      lsu.free_writeback(miss, store.dispatch_cycle + 5 + offset);
+      lsu.free_writeback(miss, store.dispatch_cycle + TRANSFER_TO_SELECT + 3 + offset);
       wait_left(user);
       drain();
     endtask
@@ -924,7 +1028,7 @@ package iq_bench_tests_pkg;
         tick();
       d0 = loads[0].dispatch_cycle;
       for (int k = 0; k < 5; k++)
-        lsu.free_writeback(misses[k], d0 + 5 + k);
+        lsu.free_writeback(misses[k], d0 + TRANSFER_TO_SELECT + 3 + k);
       drain();
     endtask
 
@@ -972,7 +1076,7 @@ package iq_bench_tests_pkg;
       send(load, load_user);
       while (load.dispatch_cycle < 0)
         tick();
-      lsu.free_writeback(miss, load.dispatch_cycle + 5 + offset);
+      lsu.free_writeback(miss, load.dispatch_cycle + TRANSFER_TO_SELECT + 3 + offset);
       drain();
     endtask
 
@@ -1012,7 +1116,7 @@ package iq_bench_tests_pkg;
         send(loads[0], loads[1], loads[2], loads[3]);
         while (loads[0].dispatch_cycle < 0)
           tick();
-        lsu.free_writeback(wrong, loads[0].dispatch_cycle + 5);
+        lsu.free_writeback(wrong, loads[0].dispatch_cycle + TRANSFER_TO_SELECT + 3);
         lsu.free_writeback(miss, cycle + 1);
       end
       else begin
@@ -1343,6 +1447,32 @@ package iq_bench_tests_pkg;
       drain();
     endtask
 
+    // A group steered over three cycles transfers at edge "transfer", and
+    // rst_n is first sampled low at edge transfer + offset. For offsets -1
+    // and 0 the first reset edge meets operations in D1 and in the write
+    // stages of queues 2 and 3. Whatever the write stages held must not
+    // reach an entry after the reset.
+    task reset_in_write_stage(int offset);
+      bench_op ops [6];
+      bench_op after [2];
+      int transfer;
+      for (int s = 0; s < SLOTS; s++)
+        ops[s] = ready_op(2 + s % 2, "steered at reset");
+      transfer = cycle + 4;
+      send_at(transfer, ops[0], ops[1], ops[2], ops[3], ops[4], ops[5]);
+      wait_cycle(transfer + offset);
+      clk_reset(128);
+      if (ops[0].dispatch_cycle != transfer)
+        fail($sformatf("bench: reset in write stage case %0d missed its cycle (transfer %0d, planned %0d)", offset, ops[0].dispatch_cycle, transfer));
+      after[0] = ready_op(2, "after reset");
+      after[1] = ready_op(3, "after reset");
+      send(after[0], after[1]);
+      wait_left(after[1]);
+      $display("reset in write stage %0d: transfer %0d, rst_n low from %0d, after reset left %0d %0d", offset, ops[0].dispatch_cycle,
+               transfer + offset, after[0].leave_cycle, after[1].leave_cycle);
+      drain();
+    endtask
+
     task run_reset_cases();
       bench_op first;
       int high;
@@ -1399,6 +1529,8 @@ package iq_bench_tests_pkg;
       high = cycle;
       wait_left(first);
       $display("first group after reset: rst_n high from cycle %0d, transfer at edge %0d", high, first.dispatch_cycle + 1);
+      for (int offset = -1; offset <= 1; offset++)
+        reset_in_write_stage(offset);
       for (int round = 0; round < 3; round++)
         stale_tag_reset(round);
       traffic_on();

@@ -159,6 +159,10 @@ package iq_model_pkg;
       copy_t check [QUEUES];
       outcome_t outcome [QUEUES];         // S+3 stage
 
+      // write stages (D2), valid while an operation is held
+      entry_t staged [QUEUES];
+      int staged_index [QUEUES];
+
       // buses and writeback
       bus_t history [BUSES][HISTORY+1];   // ages 1..3, index 0 unused
       bit kill_next [BUSES];              // ports 0..4
@@ -255,17 +259,13 @@ package iq_model_pkg;
     function int free_entries(int queue_number, bit ready_kind);
       int free = 0;
       for (int i = 0; i < ENTRIES; i++)
-        if (!cur.entry[queue_number][i].valid && ((i >= WAKE_ENTRIES) == ready_kind))
+        if (entry_free(queue_number, i) && ((i >= WAKE_ENTRIES) == ready_kind))
           free++;
       return free;
     endfunction
 
     function int occupied_entries(int queue_number);
-      int used = 0;
-      for (int i = 0; i < ENTRIES; i++)
-        if (cur.entry[queue_number][i].valid)
-          used++;
-      return used;
+      return ENTRIES - free_entries(queue_number, 1'b0) - free_entries(queue_number, 1'b1);
     endfunction
 
     function int buffered_groups();
@@ -378,6 +378,7 @@ package iq_model_pkg;
         grant_stage();
         check_stage();
         update_stage();
+        write_stage();
         load_and_writeback();
         shift_history();
         dispatch_write();
@@ -418,6 +419,33 @@ package iq_model_pkg;
 
     local function bit [1:0] next_age(bit [1:0] age);
       return (age == SETTLED) ? SETTLED : age + 2'd1;
+    endfunction
+
+    // An entry held by the write stage is not free yet
+    local function bit entry_free(int q, int index);
+      if (cur.entry[q][index].valid)
+        return 1'b0;
+      return !(cur.staged[q].valid && cur.staged_index[q] == index);
+    endfunction
+
+    // Comparator and ready tracking of a wakeup entry over one cycle
+    local function entry_t track(entry_t e, output bit match);
+      entry_t n;
+      n = e;
+      match = 1'b0;
+      for (int b = 0; b < BUSES; b++)
+        if (!match && compared_valid(e) && bus[b].valid && bus[b].tag == compared_tag(e)) begin
+          match = 1'b1;
+          n.ready = 1'b1;
+          n.wake_bus = 3'(b);
+          n.wake_age = 2'd1;
+        end
+      if (!match) begin
+        if (e.ready && e.wake_age == 2'd2 && bus[e.wake_bus].killed)
+          n.ready = 1'b0;
+        n.wake_age = next_age(e.wake_age);
+      end
+      return n;
     endfunction
 
     // Live bus match of a tag in this cycle, oldest age first, then lowest bus.
@@ -475,6 +503,8 @@ package iq_model_pkg;
       foreach (nxt.entry[q, i])
         nxt.entry[q][i] = '{default: 0};
       foreach (nxt.grant_valid[q]) begin
+        nxt.staged[q] = '{default: 0};
+        nxt.staged_index[q] = 0;
         nxt.grant_valid[q] = 1'b0;
         nxt.grant_index[q] = 0;
         nxt.check[q] = '{default: 0};
@@ -558,30 +588,18 @@ package iq_model_pkg;
         pick = -1;
         for (int i = 0; i < ENTRIES; i++) begin
           entry_t e;
+          entry_t tracked;
           bit match;
           bit request;
-          int match_bus;
           e = cur.entry[q][i];
           if (!e.valid)
             continue;
           match = 1'b0;
-          match_bus = 0;
           if (i < WAKE_ENTRIES) begin
-            for (int b = 0; b < BUSES; b++)
-              if (!match && compared_valid(e) && bus[b].valid && bus[b].tag == compared_tag(e)) begin
-                match = 1'b1;
-                match_bus = b;
-              end
-            if (match) begin
-              nxt.entry[q][i].ready = 1'b1;
-              nxt.entry[q][i].wake_bus = 3'(match_bus);
-              nxt.entry[q][i].wake_age = 2'd1;
-            end
-            else begin
-              if (e.ready && e.wake_age == 2'd2 && bus[e.wake_bus].killed)
-                nxt.entry[q][i].ready = 1'b0;
-              nxt.entry[q][i].wake_age = next_age(e.wake_age);
-            end
+            tracked = track(e, match);
+            nxt.entry[q][i].ready = tracked.ready;
+            nxt.entry[q][i].wake_bus = tracked.wake_bus;
+            nxt.entry[q][i].wake_age = tracked.wake_age;
           end
           request = !e.issued && (e.ready || match);
           if (q >= 6 && wb_skip[q-6])
@@ -728,6 +746,26 @@ package iq_model_pkg;
       nxt.entry[q][index].operation.counter = trained;
     endfunction
 
+    // D2: WRITE STAGE
+
+    // The held operation sees the buses and kills of D2 as an entry would,
+    // cannot request, and is written as a valid entry at the end of D2.
+    local function void write_stage();
+      for (int q = 0; q < QUEUES; q++) begin
+        entry_t e;
+        bit match;
+        int index;
+        nxt.staged[q].valid = 1'b0;
+        if (!cur.staged[q].valid)
+          continue;
+        e = cur.staged[q];
+        index = cur.staged_index[q];
+        if (index < WAKE_ENTRIES)
+          e = track(e, match);
+        nxt.entry[q][index] = e;
+      end
+    endfunction
+
     // LOAD WAKEUP DELAY AND WRITEBACK BUFFERS
 
     local function void load_and_writeback();
@@ -767,7 +805,7 @@ package iq_model_pkg;
       end
     endfunction
 
-    // D1: STEERING AND ENTRY WRITE
+    // D1: STEERING INTO THE WRITE STAGES
 
     local function void dispatch_write();
       group_t head;
@@ -870,13 +908,14 @@ package iq_model_pkg;
           e.swap = compare_src2;
           e.ready = compare_src2 ? ready2 : ready1;
           mc = compare_src2 ? m2 : m1;
-          // The match was found in D1, so the tag is one cycle older once the entry is in the array.
+          // The match was found in D1, so the tag is one cycle older in the write stage.
           if (e.ready && mc.found) begin
             e.wake_bus = mc.bus;
             e.wake_age = next_age(mc.age);
           end
         end
-        nxt.entry[q][index] = e;
+        nxt.staged[q] = e;
+        nxt.staged_index[q] = index;
 
         queue_used[q] = 1'b1;
         head.slot[j].written = 1'b1;
@@ -900,7 +939,7 @@ package iq_model_pkg;
       first = ready_kind ? WAKE_ENTRIES : 0;
       last = ready_kind ? ENTRIES : WAKE_ENTRIES;
       for (int i = first; i < last; i++)
-        if (!cur.entry[q][i].valid)
+        if (entry_free(q, i))
           return i;
       return -1;
     endfunction
