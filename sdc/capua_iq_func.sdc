@@ -21,6 +21,10 @@ if {$::clock_tree_built} {
 # leaves the enable free instead (SCAN_SHIFT_TIMED), so that the shift paths get hold repair too.
 if {![info exists ::env(SCAN_SHIFT_TIMED)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The free enable would give every scan flop a setup path from the port at the core clock, which
+  # exists in no mode: the functional mode holds it low, and the shift mode times it at 100 MHz.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
