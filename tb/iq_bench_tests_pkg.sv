@@ -684,8 +684,92 @@ package iq_bench_tests_pkg;
       drain();
     endtask
 
+    // W and X on queue 0 compare load Y and wake on its bus in one cycle, and
+    // X loses that pick to the older W. Load K leaves on Y's pipe one cycle
+    // before Y and is cancelled in the next cycle, so the kill names K's tag
+    // while X holds Y's at age 1, and X must issue one cycle after W. With
+    // "both" a load on the other pipe is cancelled in the same cycle.
+    // Consumers of the parked load H put W and X in entries "fillers" and
+    // "fillers" + 1.
+    task woken_entry_kill_case(int pipe, bit both, int fillers);
+      bench_op h = missed_load(6, "H");
+      bench_op k = missed_load(6 + pipe, "K");
+      bench_op other = both ? missed_load(7 - pipe, "other K") : null;
+      bench_op y = op_on(6 + pipe, 1'b1, "Y");
+      bench_op w = op_on(0, 1'b1, "W");
+      bench_op x = op_on(0, 1'b1, "X");
+      park_load(h);
+      for (int i = 0; i < fillers; i++) begin
+        bench_op filler = op_on(0, 1'b1, "filler");
+        filler.depend(1, h);
+        send(filler);
+      end
+      w.depend(1, y);
+      x.depend(1, y);
+      if (both)
+        send(k, other, y, w, x);
+      else
+        send(k, y, w, x);
+      wait_left(x, 200);
+
+      if (y.leave_cycle != k.leave_cycle + 1 || k.cancel_cycle != y.leave_cycle + 2 || w.leave_cycle != y.leave_cycle + 4
+          || (both && other.cancel_cycle != k.cancel_cycle))
+        fail($sformatf("bench: woken entry kill case %0d/%0d/%0d missed its cycle (K left %0d, Y left %0d, W left %0d)", pipe, both, fillers,
+                       k.leave_cycle, y.leave_cycle, w.leave_cycle));
+      if (x.leave_cycle != y.leave_cycle + 5)
+        fail($sformatf("%s left in cycle %0d, expected %0d", x.name(), x.leave_cycle, y.leave_cycle + 5));
+      $display("woken entry kill case pipe %0d both %0d entry %0d: Y left %0d, K cancel %0d, W left %0d, X left %0d", pipe, both, fillers + 1,
+               y.leave_cycle, k.cancel_cycle, w.leave_cycle, x.leave_cycle);
+
+      // release
+      lsu.free_writeback(k, cycle + 1);
+      if (both)
+        lsu.free_writeback(other, cycle + 1);
+      lsu.free_writeback(h, cycle + 2);
+      drain();
+    endtask
+
+    // X compares load P and finds its wakeup at age 0 when steered (D1), so
+    // the write stage holds it at age 1 and writes it at age 2. Loads K6 and
+    // K7 leave one cycle before P, and those that "kills" selects are
+    // cancelled in X's write stage. P is cancelled one cycle later, which
+    // must clear X's ready bit, so X waits for P's writeback.
+    task write_stage_age_case(int queue, bit [1:0] kills);
+      bench_op k6 = kills[0] ? missed_load(6, "K6") : op_on(6, 1'b1, "K6");
+      bench_op k7 = kills[1] ? missed_load(7, "K7") : op_on(7, 1'b1, "K7");
+      bench_op p = missed_load(6, "P");
+      bench_op x = op_on(queue, 1'b1, "X");
+      send(k6, k7, p);
+      wait_left(k6);
+      x.depend(1, p);
+      send_at(k6.leave_cycle + 1, x);
+      wait_left(p);
+      lsu.free_writeback(p, p.leave_cycle + 14);
+      wait_left(x);
+
+      if (x.dispatch_cycle != k6.leave_cycle + 1 || k7.leave_cycle != k6.leave_cycle || p.leave_cycle != k6.leave_cycle + 1
+          || p.cancel_cycle != x.dispatch_cycle + 3)
+        fail($sformatf("bench: write stage age case %0d/%0d missed its cycle (X transfer %0d, K6 left %0d, K7 left %0d, P left %0d)", queue, kills,
+                       x.dispatch_cycle, k6.leave_cycle, k7.leave_cycle, p.leave_cycle));
+      if ((kills[0] && k6.cancel_cycle != x.dispatch_cycle + 2) || (kills[1] && k7.cancel_cycle != x.dispatch_cycle + 2))
+        fail($sformatf("bench: write stage age case %0d/%0d cancels missed the write stage (X transfer %0d, cancels %0d %0d)", queue, kills,
+                       x.dispatch_cycle, k6.cancel_cycle, k7.cancel_cycle));
+      if (p.writeback_cycle < 0 || x.leave_cycle <= p.writeback_cycle)
+        fail($sformatf("%s left in cycle %0d, before the writeback of its source in cycle %0d", x.name(), x.leave_cycle, p.writeback_cycle));
+      $display("write stage age case queue %0d kills %0d: X transfer %0d, P cancel %0d, writeback %0d, X left %0d", queue, kills,
+               x.dispatch_cycle, p.cancel_cycle, p.writeback_cycle, x.leave_cycle);
+
+      // release
+      if (kills[0])
+        lsu.free_writeback(k6, cycle + 1);
+      if (kills[1])
+        lsu.free_writeback(k7, cycle + 1);
+      drain();
+    endtask
+
     task run_wakeup_cases();
       int swap_pairs [6][2] = '{'{1, 4}, '{4, 1}, '{6, 1}, '{4, 6}, '{6, 7}, '{1, 6}};
+      int write_stage_queues [3] = '{6, 7, 3};
       power_on();
       for (int d = 0; d <= 2; d++)
         foreach (swap_pairs[i])
@@ -701,6 +785,13 @@ package iq_bench_tests_pkg;
         cancel_in_swap_case(offset);
       kill_ripple_case(6);
       kill_ripple_case(3);
+      for (int pipe = 0; pipe < 2; pipe++)
+        for (int both = 0; both < 2; both++)
+          for (int fillers = 0; fillers < wake_entries - 1; fillers++)
+            woken_entry_kill_case(pipe, both[0], fillers);
+      foreach (write_stage_queues[i])
+        for (int kills = 0; kills < 4; kills++)
+          write_stage_age_case(write_stage_queues[i], 2'(kills));
 
       // A missed wakeup hangs its consumer, so these cases run last
       for (int offset = -1; offset <= 1; offset++) begin
