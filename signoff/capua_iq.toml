@@ -2,6 +2,9 @@ include = "signoff/capua_iq.limits.toml"
 design = "design.json"
 patience = 4
 
+# aclk is divided from clk upstream, so their edges keep a fixed phase
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/flow/results/asap7/capua_iq/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/capua_iq/base/6_final.odb"
@@ -32,3 +35,18 @@ reason = "scan chains are stitched after placement, so the RTL has the scan port
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch (DLLx1) where a scan chain passes from aclk to clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "only bytes 0 and 1 of the register space are writable, so the upper write data and strobes are not read"
