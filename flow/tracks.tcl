@@ -1,9 +1,10 @@
 # RESERVED TRACKS
 # Every fourth M6 and M7 track, counted from the first track of the die, is kept free for chip routing.
-# The obstructions go in before the power grid so that no via stack can land on them.
+# The obstructions span the die, margins included, and go in before the power grid so that no via
+# stack can land on them.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set core [$block getCoreArea]
+set die [$block getDieArea]
 
 foreach name {M6 M7} {
   set layer [$tech findLayer $name]
@@ -18,11 +19,11 @@ foreach name {M6 M7} {
   for {set i 0} {$i < [llength $tracks]} {incr i 4} {
     set track [lindex $tracks $i]
     if {[$layer getDirection] eq "HORIZONTAL"} {
-      if {$track < [$core yMin] || $track > [$core yMax]} continue
-      odb::dbObstruction_create $block $layer [$core xMin] [expr {$track - $half}] [$core xMax] [expr {$track + $half}]
+      if {$track < [$die yMin] || $track > [$die yMax]} continue
+      odb::dbObstruction_create $block $layer [$die xMin] [expr {$track - $half}] [$die xMax] [expr {$track + $half}]
     } else {
-      if {$track < [$core xMin] || $track > [$core xMax]} continue
-      odb::dbObstruction_create $block $layer [expr {$track - $half}] [$core yMin] [expr {$track + $half}] [$core yMax]
+      if {$track < [$die xMin] || $track > [$die xMax]} continue
+      odb::dbObstruction_create $block $layer [expr {$track - $half}] [$die yMin] [expr {$track + $half}] [$die yMax]
     }
     incr count
   }

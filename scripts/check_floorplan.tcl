@@ -158,7 +158,8 @@ foreach bterm [$block getBTerms] {
 
 # RESERVED TRACKS
 # Every fourth M6 and M7 track from the first track of the die carries an obstruction across the
-# core, and no supply shape touches one.
+# die, and no supply shape touches one.
+set die [$block getDieArea]
 foreach name {M6 M7} {
   set layer [$tech findLayer $name]
   set grid [$block findTrackGrid $layer]
@@ -172,13 +173,13 @@ foreach name {M6 M7} {
   set reserved {}
   for {set i 0} {$i < [llength $tracks]} {incr i 4} {
     set track [lindex $tracks $i]
-    if {$horizontal && ($track < [$core yMin] || $track > [$core yMax])} continue
-    if {!$horizontal && ($track < [$core xMin] || $track > [$core xMax])} continue
+    if {$horizontal && ($track < [$die yMin] || $track > [$die yMax])} continue
+    if {!$horizontal && ($track < [$die xMin] || $track > [$die xMax])} continue
     set found 0
     foreach box $obstructions {
       lassign $box x1 y1 x2 y2
-      if {$horizontal && $y1 <= $track && $y2 >= $track && $x1 <= [$core xMin] && $x2 >= [$core xMax]} { set found 1; break }
-      if {!$horizontal && $x1 <= $track && $x2 >= $track && $y1 <= [$core yMin] && $y2 >= [$core yMax]} { set found 1; break }
+      if {$horizontal && $y1 <= $track && $y2 >= $track && $x1 <= [$die xMin] && $x2 >= [$die xMax]} { set found 1; break }
+      if {!$horizontal && $x1 <= $track && $x2 >= $track && $y1 <= [$die yMin] && $y2 >= [$die yMax]} { set found 1; break }
     }
     if {!$found} { fail track/$name "reserved track at [um $track] um has no obstruction" }
     lappend reserved $track

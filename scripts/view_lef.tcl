@@ -1,10 +1,10 @@
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
-set core [$block getCoreArea]
+set die [$block getDieArea]
 
 # RESERVED TRACK OBSTRUCTIONS
 # The flow keeps every fourth M6 and M7 track free with routing obstructions that run across the
-# core. write_abstract_lef writes every obstruction of the block as OBS, which would close exactly
+# die. write_abstract_lef writes every obstruction of the block as OBS, which would close exactly
 # these tracks to the chip, so they are removed in this session (the database is not saved).
 set removed 0
 foreach obstruction [$block getObstructions] {
@@ -14,13 +14,13 @@ foreach obstruction [$block getObstructions] {
   if {[$layer getDirection] eq "HORIZONTAL"} {
     set across [expr {[$box yMax] - [$box yMin]}]
     set along [list [$box xMin] [$box xMax]]
-    set core_span [list [$core xMin] [$core xMax]]
+    set die_span [list [$die xMin] [$die xMax]]
   } else {
     set across [expr {[$box xMax] - [$box xMin]}]
     set along [list [$box yMin] [$box yMax]]
-    set core_span [list [$core yMin] [$core yMax]]
+    set die_span [list [$die yMin] [$die yMax]]
   }
-  if {$across == [$layer getWidth] && $along eq $core_span} {
+  if {$across == [$layer getWidth] && $along eq $die_span} {
     odb::dbObstruction_destroy $obstruction
     incr removed
   }
