@@ -254,10 +254,12 @@ file.
 Status
 ======
 
-The block is not signed off. The first full pass reached global routing
-without overflow but not detailed routing, so no view has been written from a
-routed database yet, and the figures below come from the flow's own reports of
-that pass. Misses stand in ``signoff/pending`` with their figures.
+The block is not signed off. The views were written by ``make views`` from the
+routed database of the first full pass (RTL before the write stage), and the
+figures below come from the sign-off run on that database. Misses stand in
+``signoff/pending`` with their figures. The RTL now holds the write stage, so
+the next routed pass will change the netlist, the timing models and the
+latency at the ports (six edges from dispatch to issue).
 
 .. list-table::
    :header-rows: 1
@@ -267,21 +269,25 @@ that pass. Misses stand in ``signoff/pending`` with their figures.
      - value
    * - block outline (um)
      - die 215.136 x 136.080, core 210.816 x 131.760 (frozen)
-   * - cells after the clock tree
-     - 94,372, of which 16.4% SLVT
-   * - setup WNS and TNS, ``func`` at SS, after the tree (placement parasitics)
-     - -81.8 ps, -26.4 ns
-   * - hold WNS, ``func`` at FF, after the tree
-     - -84.2 ps, mostly scan inputs behind clock gates
-   * - setup and hold WNS, ``shift``
-     - not timed yet
+   * - cells in the routed design
+     - 94,788, of which 16.3% SLVT
+   * - setup WNS and TNS, ``func`` at SS, extracted parasitics
+     - -370.7 ps, -389.1 ns
+   * - hold WNS, ``func`` at FF
+     - -70.2 ps, on scan inputs and dispatch registers
+   * - setup WNS, ``shift`` at SS
+     - +4,787.9 ps
+   * - mean ``clk`` arrival at the registers, SS, TT and FF
+     - 424.5 ps, 317.9 ps, 258.8 ps
    * - scan flops and chain lengths
-     - 9,388 flops, 12 chains of 587 and 4 of 586, one lockup latch
+     - 9,388 flops, 12 chains of 587 and 4 of 586, one lockup latch (10,244
+       flops with the write stage)
    * - reserved tracks checked in the abstract (M6, M7)
-     - not written from a routed database yet
+     - 515 and 823 tracks in the core, none blocked; 81 wire shapes on
+       reserved tracks in the die margins of this pass
    * - static IR drop, ``VDD`` and ``VSS``
-     - not run
+     - not measured (the workload failed on the final netlist)
    * - DRC, LVS and antenna
-     - not run
+     - DRC and LVS pass; the kit has no antenna rules
    * - sign-off verdict
-     - not run in full
+     - SIGNOFF FAIL (gatesim, power, ir, clocks, electrical; slack open)

@@ -778,13 +778,13 @@ one counter at one edge leave it at 0.
      - D1
      - 0 to 6
    * - 13
-     - head-group cycles whose oldest unwritten slot has no free entry of its
-       kind
+     - head-group cycles whose oldest slot not yet steered has no free entry
+       of its kind
      - that cycle
      - 0 or 1
    * - 14
-     - head-group cycles whose oldest unwritten slot waits behind an older slot
-       of its queue written in the cycle
+     - head-group cycles whose oldest slot not yet steered waits behind an
+       older slot of its queue steered in the cycle
      - that cycle
      - 0 or 1
    * - 15
@@ -793,8 +793,8 @@ one counter at one edge leave it at 0.
      - 0 to 8
 
 Counters 13 and 14 count in a cycle with a head group in which some valid slot
-is still unwritten at the end of the cycle. Exactly one of them counts, by the
-cause that blocks the oldest unwritten slot. A wrong guess whose copy was also
+is not yet steered at the end of the cycle. Exactly one of them counts, by the
+cause that blocks the oldest such slot. A wrong guess whose copy was also
 killed counts in 5 and not in 6. A writeback tag captured at a reset edge is not
 counted.
 
@@ -808,13 +808,13 @@ Requests on one resource
    * - case
      - outcome
    * - a group naming one queue twice
-     - the older slot is written first and the younger one, with every slot
+     - the older slot is steered first and the younger one, with every slot
        after it, one cycle later
    * - a queue with no free entry of the kind an operation needs
      - the slot and every younger slot of its group wait, and a ready-kind
        operation takes a free wakeup entry when no ready entry is free
    * - several slots of one group waiting in one cycle
-     - written in slot order only
+     - steered in slot order only
    * - a payload row read and written in one cycle
      - never happens, because a row is read only after its entry was granted
        and written only while its entry is held by the write stage, which

@@ -721,8 +721,9 @@ Hold is checked at the fast corner with 8 ps uncertainty in both modes.
 Scan and clock gating
 =====================
 
-Every flop is in one of 16 scan chains, balanced to within one flop. The 9,388
-flops of the design at 12 entries give twelve chains of 587 and four of 586.
+Every flop is in one of 16 scan chains, balanced to within one flop. The 10,244
+flops of the design at 12 entries, write stages included, give four chains of
+641 and twelve of 640.
 After the floorplan every flop becomes the kit's SDFH of the same drive, which
 has only an inverted output, so each stage of a chain inverts the shifted data.
 After global placement the chains are stitched by location, in a serpentine

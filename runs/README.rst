@@ -58,14 +58,30 @@ second column.
      - 10,799
      - third_placement.rst
    * - first-full-pass
-     - 4c51cea to this commit (RTL of d205c9f)
-     - clock tree with repair (4_cts); global route without overflow, clock nets on M4 to M7
+     - 4c51cea to 5cb64eb (RTL of d205c9f)
+     - routed to GDS (0 router markers), full sign-off run
      - 12
-     - 79,678 after synthesis, 85,444 placed, 94,372 after the tree
-     - -81.8 after the tree (placement -32.8, global placement -218.0, global route -317.1)
-     - -26.4 after the tree (placement -6.7)
-     - -84.2 after the tree
+     - 79,664 after synthesis, 85,444 placed, 94,788 in the routed design
+     - -370.7 at sign-off (global route -317.1, after the tree -81.8, placement -32.8)
+     - -389.1 at sign-off (after the tree -26.4)
+     - -70.2 at sign-off (after the tree -84.2)
      - 0 with clock nets on M4 to M7; not converged with M6 and M7 only
-     - not detail-routed
-     - 12,740 after the tree
+     - 0 (sign-off drc on 62 of 308 windows, stock rules aside)
+     - 12,830 at sign-off
      - first_full_pass.rst
+   * - write-stage-trial
+     - c6fc8c6 (RTL of 0c22d18)
+     - global route (5_1_grt), stopped before detailed routing
+     - 12
+     - 77,389 after synthesis, 93,986 after the tree
+     - -523.5 on global-route parasitics (after the tree -76.1, flow constraints)
+     - -195.1 on global-route parasitics
+     - -503.8 on global-route parasitics
+     - 0
+     - not detail-routed
+     - not read
+     - write_stage_trial.rst
+
+``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
+and holds the main figures of the last full sign-off run, here the first full
+pass, against which the command's ``record`` check compares later runs.

@@ -112,11 +112,24 @@ Global routing
 --------------
 
 The first global route kept clock nets on M6 and M7 (``set_routing_layers
--clock M6-M7``). The router applies that range to every one of the 1,482 clock
-nets, leaf nets included, and after 90 extra passes, with the non-default rules
-taken off one clock net after another, it had not removed the overflow; it was
-stopped. The same database with clock nets on M4 to M7 routed in 12.5 minutes
-with no overflow::
+-clock M6-M7``). The router gives that range to the clock nets that reach no
+register clock pin, which are the trunk. After 90 extra passes, with the
+non-default rules taken off one clock net after another, overflow remained, and
+the run was stopped. Its last congestion report places every overflow in the
+north centre, at the edges of predictor copies 2 and 3 (x 94 to 121 um, y 99 to
+126 um), and names signal nets only, chiefly ``scoreboard.marked`` bits, the
+dispatch group registers and placement buffers between them::
+
+    violation type: Horizontal congestion
+        srcs: net:_001666_ net:_012148_ net:net28003 net:net28376
+        comment: capacity:3 usage:4 overflow:1
+        bbox = (119.1300, 107.7300) - (119.7000, 108.3000) on Layer -
+
+The register files block M1 to M4, so above them only M6 runs east-west, and
+the clock root enters from the north edge between those two copies. The trunk
+nets there took the M6 tracks that the scoreboard and dispatch nets need. The
+same database with clock nets on M4 to M7 routed in 12.5 minutes with no
+overflow::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2              690450        420957           60.97%             0 /  0 /  0
@@ -128,10 +141,14 @@ with no overflow::
     Total          3827878       1642238           42.90%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1151296 um
 
-``flow/route_pre.tcl`` now sets M4 to M7 for clock nets. Keeping the trunk
-alone on M6 and M7 needs a layer range for the trunk nets only, which the
-router does not offer as a setting; until then the trunk rule stands open and
-``scripts/check_layout.tcl`` judges it.
+``flow/route_pre.tcl`` sets M4 to M7 for clock nets, and the trunk rule stands
+open. Holding it needs room in the floorplan for the trunk where it crosses the
+predictor copies at the north centre.
+
+The layout check first counted every buffer on a clock net as a tree level, and
+so judged 1,154 nets as trunk. 572 of them are leaf nets that carry one of the
+tree builder's dummy loads, a buffer with an open output. With those left out
+there are 525 trunk nets of 1,482 clock nets.
 
 On global-route parasitics, without repair at this stage, the slow corner fell
 to WNS -529.6 ps (TNS -727.7 ns); FF hold was -73.4 ps. The worst path starts at
@@ -152,31 +169,194 @@ loaded nets. Placement estimates were thus some 235 ps optimistic for these
 paths; the next pass needs timing repair on global-route parasitics and the
 RTL changes below.
 
-What was not done
------------------
+The misses on global-route parasitics, grouped by start and end register
+(worst path per endpoint, functional constraints, 1,977 setup and 2,123 hold
+endpoints):
 
-Detailed routing was started from this global route with 14 threads and ten
-passes at most. Its first pass took about 20 minutes and left markers::
+.. list-table::
+   :header-rows: 1
 
-    [INFO DRT-0199]   Number of violations = 46950.
+   * - class
+     - endpoints
+     - WNS (ps)
+     - TNS (ns)
+   * - SS setup, dispatch registers and scoreboard bits to queue entry state
+       (ready, wake, swap, counter, age matrix, valid) and entry gate enables
+     - 1,483
+     - -317.1
+     - -258.7
+   * - SS setup, dispatch slot pointers to payload write and scoreboard clears
+     - 295
+     - -153.3
+     - -27.4
+   * - SS setup, ``lsu_cancel`` to check stage and issue registers
+     - 47
+     - -104.2
+     - -2.4
+   * - SS setup, entry tags to grant and issued bits (wakeup and select)
+     - 102
+     - -86.7
+     - -3.5
+   * - SS setup, other (event counts, slot pointers)
+     - 50
+     - -266.3
+     - -4.1
+   * - FF hold, ``disp_*`` inputs to the dispatch buffer and predictor
+     - 736
+     - -73.4
+     - -12.8
+   * - FF hold, other registers into the dispatch group registers
+     - 392
+     - -68.2
+     - -7.1
+   * - FF hold, other register paths (for example entry ``pc_index_q`` to
+       ``train_index``)
+     - 987
+     - -62.9
+     - -7.8
 
-The second pass took 25 minutes, ran at up to 35 GB and left 12,323 markers.
-The run was stopped there, before the session's work was landed, so
-there is no routed database, GDS, extraction, hand-off view or full sign-off
-run from this pass. ``make signoff`` and the views were therefore not run end
-to end; the own checks ran on their development inputs only (scan shift
-simulation on the placed netlist of this pass, layout checks on earlier
-databases).
+Most of the setup miss is the D1 write: steering, readiness and the write
+selects of 16 entries in one cycle. The hold misses are spread over the
+dispatch inputs and short register paths across the array, at up to 73 ps.
+
+Detailed routing
+----------------
+
+An earlier attempt with 14 threads was stopped after two passes (46,950 and
+then 12,323 markers, 25 minutes a pass, up to 35 GB). The second attempt
+started again from the same global route with 10 threads and at most ten
+passes. It converged in the ninth pass, 2 hours 6 minutes in all, at up to
+34.7 GB::
+
+    pass      0      1      2     3    4   5   6   7   8
+    markers   46950  12323  10393 794  102 18  14  14  0
+    Total wire length = 950172 um.
+    Total number of vias = 1256122.
+
+The router's own antenna step then ran ``repair_antennas`` and
+``check_antennas`` on the routed nets. Each call took about 16 minutes, most of
+it on one thread in the graph of a single net, and each found nothing, as
+expected on a kit without antenna rules::
+
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+That net is ``scan_en``, with 9,591 pins and no buffer. This run was
+synthesized before ``SCAN_SHIFT_TIMED`` was set, so the constraints that the
+flow carries from synthesis hold ``scan_en`` at 0 by case analysis, and no
+stage buffered it. The same holds for hold repair: the scan enable was not
+free in this run, contrary to what the flow settings intend. The write stage
+trial, synthesized with the setting, buffers ``scan_en`` and has no such net.
+To save the third 16-minute check, the routed database was written out of the
+running process (``ord::OpenRoad::writeDb``, called from a debugger) right after
+the router's post-processing, the process was stopped, and filler insertion,
+finish and the GDS ran from that database. The antenna steps change nothing
+when they find nothing, so the database equals the one the stage would have
+written.
+
+Finish took 5 minutes and the GDS merge 14 seconds.
+
+Views and sign-off
+------------------
+
+``make views`` wrote every hand-off view from the routed database in about ten
+minutes, each corner's SPEF and Liberty in a session of its own. The abstract
+check found every reserved track open::
+
+    Removed 1338 reserved track obstructions
+    Reserved tracks: 515 on M6, 823 on M7
+    Reserved tracks blocked: 0
+
+``scripts/signoff.sh`` (commit 5cb64eb, 8 threads) ran the sign-off command in
+full in 24 minutes, then the own checks::
+
+    SIGNOFF FAIL capua_iq (not signed off): 19 passed; failed: gatesim, structure,
+      crossings, routing, power, ir, clocks, electrical; open: slack
+    === scan_shift: passed        (16 chains of 586 to 587, 9,388 of 9,388 flops)
+    === layout_rules: FAILED      (3 of 13 checks)
+    === four_state: passed
+    === entries: passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause and what follows
+   * - placement, grid, macros, design, bench, coverage, mutants, parasitics,
+       corners, equiv, rtl, lvs, drc, exceptions, constrained, sdc, size, goals
+     - pass
+     - drc on 62 of 308 windows, 28,667 markers in 15 rules that stock blocks
+       break too; lvs with the register files as black boxes
+   * - routing
+     - items pass
+     - failed only because the pending row for routing had nothing left to
+       cover; the row is removed
+   * - structure
+     - fail
+     - the lockup latch, two response bits that are always 0 and 18 unread
+       write data inputs were not listed; listed with reasons, passes
+       (build/signoff/pass1_struct)
+   * - crossings
+     - fail
+     - 2,844 paths between ``aclk`` and ``clk``, which the specification times
+       as synchronous clocks; declared related, passes
+   * - slack
+     - open
+     - setup SS -370.7 ps (2,381 endpoints, TNS -389.1 ns), TT -66.1 ps, FF
+       -21.2 ps; hold FF -70.2 ps (1,936 endpoints)
+   * - clocks
+     - fail
+     - port register skew 73.6 ps against 58.8 ps, clock pin slew 238.9 ps at
+       TT against 60 ps on 32 pins
+   * - electrical
+     - fail
+     - slew on 9,977 unbuffered scan enable pins; one pin 0.3 fF over its
+       capacitance limit
+   * - gatesim, power, ir
+     - fail
+     - the bench judged ``disp_credit`` before reset had acted from the
+       all-ones start, and compared ``scan_out`` with 0, so every gate-level
+       run failed and the workload gave no power
+   * - own layout check
+     - 3 of 13 fail
+     - 81 shapes on reserved M6 tracks in the die margins, trunk on M6 and M7
+       for 2.5% of its wire, ``clk`` insertion delay up to 534.9 ps at SS
+
+The routed figures against the earlier stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS (ps)
+     - SS setup TNS (ns)
+     - FF hold WNS (ps)
+   * - after the tree, placement parasitics
+     - -81.8
+     - -26.4
+     - -84.2
+   * - global route, after slew and capacitance repair
+     - -317.1
+     - -296.0
+     - -73.4
+   * - sign-off, extracted parasitics
+     - -370.7
+     - -389.1
+     - -70.2
 
 Next steps
 ----------
 
-* RTL, with this record as the reason under the freeze: give the entry field
-  clock gates an enable that is registered a cycle ahead of the write, and take
-  the event counts after the event register instead of before it, so that
-  neither the gates' early clock nor the count adders sit on the dispatch
-  write path.
-* Clock trunk nets on M6 and M7 by a per-net layer range, leaf nets on the
-  signal layers.
-* Setup and hold repair on global-route parasitics; hold on scan hops by
-  ordering the chains with the clock-gate groups in mind.
+* The write stage (D2) is in the RTL since commit 0c22d18, with this record as
+  its reason under the freeze. Its first trial (``write_stage_trial.rst``)
+  shows that D1's steering and readiness also need a split.
+* Synthesis again with ``SCAN_SHIFT_TIMED`` and the flow-only false path on
+  ``scan_en`` setup, so that the scan enable is buffered and free for hold
+  repair.
+* Bench: judge no output before reset has acted, and leave ``scan_out`` to
+  the scan shift simulation; then gatesim, power and IR drop can run.
+* Clock trunk: room in the floorplan for the trunk where it crosses the
+  predictor copies at the north centre, then clock nets on M6 and M7.
+* Hold at FF and the port register skew on the next routed pass.

@@ -16,8 +16,14 @@ sit behind an AXI4-Lite slave on a clock of half the core frequency.
 The design is **not signed off**. The RTL is frozen (section Open points of the
 specification), and the outline with it: a core of 210.816 x 131.760 um in a
 die of 215.136 x 136.080 um. The first full pass took the block through scan,
-the clock tree and routing to GDS; its results and misses are below, in
-`runs/first_full_pass.rst` and in `signoff/pending`.
+the clock tree and detailed routing to GDS, and the sign-off command ran on it
+in full. Its misses are below, in `runs/first_full_pass.rst` and in
+`signoff/pending`. Under the freeze, that run's report gave the reason for one
+RTL change since: a write stage (D2) between steering and the entry write,
+which takes the spare cycle of the plan. The write stage has passed the bench,
+coverage, mutants, the four-state simulation and the Murphi models, and one
+trial of the flow to global routing (`runs/write_stage_trial.rst`), but no
+routed pass yet.
 
 Capua-IQ is one flat level with no hardened block inside it, so the flat
 timing of the sign-off command is the sign-off timing, and no separate flat
@@ -25,53 +31,68 @@ run across a hierarchy is needed.
 
 ## Targets and results
 
-Figures from the first full pass (`runs/first_full_pass.rst`), RTL of d205c9f
-with the two-state-equivalent scoreboard edit of 4c51cea, flow of a3581e5 and
-later; function figures from `signoff run --only
-lock,design,bench,coverage,mutants,size` on 4c51cea (build/signoff/pass1_function).
+Function figures are from `signoff run --only lock,design,bench,coverage,mutants`
+on the RTL with the write stage (commit 0c22d18, build/signoff/function; bench
+and mutants again after the bench cases of b6e336f). Layout figures are from
+the first full pass, RTL of d205c9f with the scoreboard edit of 4c51cea,
+routed by the flow of 5cb64eb, and from the full sign-off run on it
+(`signoff run signoff/capua_iq.toml`, build/signoff/capua_iq, structure and
+crossings again in build/signoff/pass1_struct after the configuration fix of
+ffcd130).
 
 | target (specification) | limit | result | run, commit |
 | --- | --- | --- | --- |
-| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, pass1_function, 4c51cea |
+| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, 0c22d18 and b6e336f |
 | confirmed issues per cycle, burst | at least 8 | 8.0 | same |
 | gap between dependent single-cycle issues | at most 1 cycle | 1 | same |
-| dispatch to issue, ready sources | at most 6 edges | 5 | same |
+| dispatch to issue, ready sources | at most 6 edges | 6 (5 before the write stage) | same |
 | bench runs on RTL | all pass | 9 of 9 | same |
-| coverage | 90% of lines and branches | 100% of 701 lines, 100% of 188 branches | same |
-| mutants caught | 26 of 30, 14 of 20 | passed; one control survivor (history valid reset) | same |
-| issue rate at `ENTRIES` 12 and 24 (review case DR-9) | 6 and 8 per cycle | 6.0 and 8.0 at both sizes | `make entries`, 4c51cea |
-| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -81.8 ps, TNS -26.4 ns after the tree on placement parasitics; WNS -317.1 ps, TNS -296.0 ns on global-route parasitics (not detail-routed) | first-full-pass, 4_cts and 5_1_grt |
-| hold at FF, 8 ps uncertainty | no violation | WNS -84.2 ps, TNS -67.7 ns after the tree, almost all on scan inputs | first-full-pass, 4_cts |
-| AXI clock `aclk` | 2352 ps, synchronous | tree matched to `clk` by 16 root buffers (mean 422.7 against 425.4 ps) | first-full-pass, 4_cts |
-| scan | 16 chains balanced within one flop | 16 chains of 586 to 587, 9,388 flops, one lockup latch; shift simulation passes on the placed netlist | first-full-pass, 3_6 |
-| cells | about 50,000 placed | 94,372 after the tree (79,678 after synthesis) at `ENTRIES` = 12, the smallest legal size | first-full-pass, 4_cts |
-| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um (46% at the floorplan, 51.2% placed) | first-full-pass |
-| SLVT share | at most 28% of cells | 16.4% after the tree | first-full-pass, 4_cts |
-| routing | no overflow before detailed routing | no overflow with clock nets on M4 to M7 (42.9% usage); with clock nets on M6 and M7 only it did not converge; not detail-routed | first-full-pass, global route |
-| static IR drop | 3% per rail | not run (no routed database) | |
-| layout rules (padding, reserved M6/M7 tracks, clock trunk) | no violation | padding holds at placement (`check_floorplan.tcl`); tracks and trunk need the routed database | |
-| four-state reset simulation | no unknown control output | passes, 1,105 cycles | `make four-state`, 4c51cea |
-| sign-off | SIGNOFF PASS | not run in full: no routed database | |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | 0c22d18 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor: history valid reset) | b6e336f |
+| issue rate at `ENTRIES` 12 and 24 (review case DR-9) | 6 and 8 per cycle | 6.0 and 8.0 at both sizes | `make entries`, 0c22d18 |
+| four-state reset simulation | no unknown control output | passes, 1,105 cycles | `make four-state`, 0c22d18 |
+| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -370.7 ps, TNS -389.1 ns, 2,381 of 20,285 endpoints (extracted parasitics) | first-full-pass, sign-off run |
+| hold at FF, 8 ps uncertainty | no violation | WNS -70.2 ps, TNS -26.4 ns, 1,936 endpoints | same |
+| setup at TT and FF | no violation | WNS -66.1 ps (TT), -21.2 ps (FF), at `lsu_cancel` | same |
+| port register skew | 5% of the period (58.8 ps) | 73.6 ps at SS, 9 of 2,207 registers over | same |
+| clock pin slew | 60 ps | 238.9 ps at TT on 32 of 9,389 pins | same |
+| AXI clock `aclk` | 2352 ps, synchronous | mean arrival 421.3 ps against 424.5 ps for `clk` at SS; skew within `aclk` 9.4 ps | first-full-pass, sign-off run and `check_layout.tcl` |
+| scan | 16 chains balanced within one flop | 16 chains of 586 to 587, 9,388 flops, one lockup latch; shift simulation passes on the final netlist | first-full-pass, `scan_shift_sim.sh` |
+| cells | about 50,000 placed | 94,788 placed in the routed design (79,664 after synthesis, 71,914 logic cells) at `ENTRIES` = 12, the smallest legal size | first-full-pass, sign-off run |
+| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um, 1.60:1, 55.7% with taps and macros | first-full-pass, `check_layout.tcl` |
+| SLVT share | at most 28% of cells | 16.3% | same |
+| routing | no overflow before detailed routing, no marker after | global route 0 overflow (clock nets on M4 to M7); detailed route 0 markers; sign-off routing check passes | first-full-pass |
+| DRC and LVS | no class of error beyond a stock block's | pass (62 of 308 windows; 28,667 markers in 15 rules that stock blocks break too); LVS passes with the register files as black boxes | first-full-pass, sign-off run |
+| equivalence, RTL and netlists | equivalent | pass, with `scan_en` at 0 | same |
+| static IR drop | 3% per rail | not measured: the workload failed on the final netlist (bench faults at reset and on `scan_out`) | same |
+| layout rules: padding | no violation | 0 of 65,490 neighbour pairs too close | first-full-pass, `check_layout.tcl` |
+| layout rules: every fourth M6 and M7 track free | no violation | 81 shapes on reserved M6 tracks, all in the die margins (obstructions span the die from 5431214 on) | same |
+| layout rules: clock trunk on M6 and M7 | no violation | 2.5% of trunk wire on M6 and M7, 215 of 525 trunk nets off them | same |
+| skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` skew 116.4 ps, insertion up to 534.9 ps at SS | same |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, power, ir, clocks, electrical fail, slack open (structure, crossings and routing pass after the configuration fix) | first-full-pass, sign-off run |
 
 ## Open items
 
-- The first full pass reached global routing without overflow, but not
-  detailed routing, so there is no routed database, GDS, hand-off view or full
-  sign-off run yet (`runs/first_full_pass.rst`).
-- The clock trunk rule (root to last buffer level on M6 and M7) is not held.
-  The global router applies its clock layer range to leaf nets too, and with
-  M6 and M7 alone it did not converge, so clock nets route on M4 to M7.
-- Setup at SS misses by about 80 ps after the tree on placement parasitics,
-  and by 317 ps on global-route parasitics. The worst paths end at the
-  dispatch writes into the queue view registers, at the event count register,
-  and at the clock gates of the entry fields, whose clocks come about 130 ps
-  ahead of the flops. Both call for RTL changes (a registered write enable for
-  the gates and a count taken after the event register), which need a reason
-  under the RTL freeze; the run record gives it.
-- Hold at FF misses on scan inputs, where a chain hop has no logic; hold
-  repair stalled at -65.6 ps after 6,902 buffers.
-- The design is about 94,000 cells after the tree at the smallest legal
-  `ENTRIES` (12), above the 50,000 of the requirements.
+- Setup at SS misses by 371 ps on the routed first pass. Most misses are the
+  D1 dispatch write (steering, readiness and the write into 16 entries). The
+  write stage takes the entry write out of D1, but in its first trial the
+  steering and readiness still missed by 330 to 520 ps at global routing, on a
+  placement that was driven by false scan enable paths (now removed from the
+  flow constraints). D1 needs a further split, and the next pass starts again
+  from synthesis.
+- Hold at FF misses by 70 ps on scan inputs and dispatch registers. In the
+  first pass the flow held `scan_en` at 0 throughout (its constraints came
+  from a synthesis before `SCAN_SHIFT_TIMED` was set), so `scan_en` was never
+  buffered; that also gives the 9,977 slew misses under `electrical`.
+- The gate-level runs failed on two bench faults (outputs judged before reset
+  had acted from an all-ones start, and `scan_out` compared against 0), so
+  power and IR drop were not measured.
+- The clock trunk rule is not held: clock nets route on M4 to M7, because with
+  M6 and M7 alone the global router overflowed over the predictor pair at the
+  north centre, where only M6 runs east-west. Clock pin slew, port register
+  skew and insertion delay miss too.
+- The design is about 95,000 cells at the smallest legal `ENTRIES` (12),
+  above the 50,000 of the requirements.
 - A counter read across a carry into bit 32 (review case DR-10) is not
   simulated; it stands in `signoff/pending`.
 - One control mutant survives: the reset of the bus history valid bits, which
@@ -81,6 +102,11 @@ lock,design,bench,coverage,mutants,size` on 4c51cea (build/signoff/pass1_functio
   and M9 alone.
 - The outline is fixed, but the locked limits carry no outline entry; the
   frozen outline stands in `flow/config.mk` and the specification.
+- `make signoff` has not yet run end to end from a clean checkout in one
+  piece. The first pass ran its stages one by one on the same scripts, and its
+  routed database was written out of the router's process after detailed
+  routing, because the router's antenna checks spent 16 minutes a call on the
+  unbuffered scan enable net (`runs/first_full_pass.rst`).
 
 Run records are in `runs/`. Every figure that involves the register files
 rests on their typical-only Liberty with the derate of the specification, and
