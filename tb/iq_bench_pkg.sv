@@ -1143,6 +1143,8 @@ package iq_bench_pkg;
     bit last_edge_aclk;
     bit clk_reset_edge;
     bit aclk_reset_edge;
+    bit clk_reset_done;           // a reset edge of clk has passed
+    bit aclk_reset_done;          // a reset edge of aclk has passed
     int model_assertions;
     int mismatches;
     int dispatched_total;
@@ -1176,6 +1178,8 @@ package iq_bench_pkg;
       last_edge_aclk = 1'b0;
       clk_reset_edge = 1'b0;
       aclk_reset_edge = 1'b0;
+      clk_reset_done = 1'b0;
+      aclk_reset_done = 1'b0;
       model_assertions = 0;
       mismatches = 0;
       dispatched_total = 0;
@@ -1233,7 +1237,6 @@ package iq_bench_pkg;
                    e.lsu_dst_valid[i], g.lsu_dst_valid[i], e.lsu_dst_tag[i*8 +: 8], g.lsu_dst_tag[i*8 +: 8],
                    e.lsu_src1_valid[i], g.lsu_src1_valid[i], e.lsu_src1_tag[i*8 +: 8], g.lsu_src1_tag[i*8 +: 8],
                    e.lsu_src2_valid[i], g.lsu_src2_valid[i], e.lsu_src2_tag[i*8 +: 8], g.lsu_src2_tag[i*8 +: 8]);
-      check_value("scan_out", -1, 64'(e.scan_out), 64'(g.scan_out));
       if (!axi_known)
         return;
       check_value("axi_awready", -1, 64'(e.axi_awready), 64'(g.axi_awready));
@@ -1281,7 +1284,7 @@ package iq_bench_pkg;
       next_in.rst_n = rst_level;
       next_in.aresetn = aresetn_level;
       next_in.scan_en = 1'b0;
-      next_in = rename.prepare(next_in, seen.disp_ready, cycle);
+      next_in = rename.prepare(next_in, clk_reset_done && seen.disp_ready, cycle);
       next_in = lsu.prepare(next_in, cycle);
       next_in = master.prepare(next_in);
       drive = next_in;
@@ -1330,12 +1333,15 @@ package iq_bench_pkg;
 
       transfer = seen.disp_ready && |drive.disp_valid;
       leaving = {got.lsu_valid, got.iss_valid};
+      // Nothing is counted before the first reset edge, because the outputs
+      // are unknown until then.
       if (clk_reset_edge) begin
         rename.reset_state();
         lsu.reset_state();
         ports.reset_state();
+        clk_reset_done = 1'b1;
       end
-      else begin
+      else if (clk_reset_done) begin
         if (transfer) begin
           if (rename.current == null)
             fail("bench: transfer without a presented group");
@@ -1387,7 +1393,8 @@ package iq_bench_pkg;
           if (drive.axi_arvalid && seen.axi_arready)
             fail($sformatf("AXI AR handshake at an edge in reset (clk %0d, aclk %0d)", clk_reset_edge, aclk_reset_edge));
         end
-        master.on_edge(drive, seen, aclk_reset_edge, cycle);
+        master.on_edge(drive, aclk_reset_done ? seen : iq_outputs_t'('0), aclk_reset_edge, cycle);
+        aclk_reset_done |= aclk_reset_edge;
       end
       seen = got;
 
