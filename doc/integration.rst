@@ -285,9 +285,12 @@ latency at the ports (six edges from dispatch to issue).
    * - reserved tracks checked in the abstract (M6, M7)
      - 515 and 823 tracks in the core, none blocked; 81 wire shapes on
        reserved tracks in the die margins of this pass
+   * - power of the workload at TT (gate-level activity)
+     - 111.6 mW, of which 77.9 mW in the register files (their Liberty and the
+       assumed 1.2 and 0.6 mW per macro), 8.1 mW clock, 2.1 mW leakage
    * - static IR drop, ``VDD`` and ``VSS``
-     - not measured (the workload failed on the final netlist)
+     - 7.77% and 8.42%, worst at the payload register files
    * - DRC, LVS and antenna
      - DRC and LVS pass; the kit has no antenna rules
    * - sign-off verdict
-     - SIGNOFF FAIL (gatesim, power, ir, clocks, electrical; slack open)
+     - SIGNOFF FAIL (ir, clocks, electrical; slack open)

@@ -318,11 +318,29 @@ full in 24 minutes, then the own checks::
      - fail
      - the bench judged ``disp_credit`` before reset had acted from the
        all-ones start, and compared ``scan_out`` with 0, so every gate-level
-       run failed and the workload gave no power
+       run failed and the workload gave no power; with the bench fixed
+       (commit 16b55ee) gatesim passes 18 of 18 and power 4 of 4, and ir
+       fails (below)
    * - own layout check
      - 3 of 13 fail
      - 81 shapes on reserved M6 tracks in the die margins, trunk on M6 and M7
        for 2.5% of its wire, ``clk`` insertion delay up to 534.9 ps at SS
+
+With the fixed bench, ``signoff run --only gatesim,power,ir`` on the same
+database (build/signoff/pass1_gates)::
+
+    PASS  gatesim      18 of 18 items passed, 208 s
+    PASS  power        4 of 4 items passed, 262 s
+    FAIL  ir           0 of 2 items passed, 415 s
+            fail drop/VSS: 8.4196 % (at most 3), 58.9 mV at gen_queue[5].payload.memory (158.128, 9.936)
+            fail drop/VDD: 7.771 % (at most 3), 54.4 mV at gen_queue[6].payload.memory (183.184, 10.704)
+    figures: power_mw=111.58
+
+Of the 111.6 mW, 77.9 mW are in the register files: the 12 mW that the
+requirements assume for the 14 macros plus about 66 mW from the clock pin
+energy in their Liberty (about 1.35 pJ for each edge on each of the two clock
+pins). The drop is worst at the payload files on the south edge. How much of it
+remains at the assumed macro power is not measured yet.
 
 The routed figures against the earlier stages:
 

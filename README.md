@@ -64,12 +64,13 @@ ffcd130).
 | routing | no overflow before detailed routing, no marker after | global route 0 overflow (clock nets on M4 to M7); detailed route 0 markers; sign-off routing check passes | first-full-pass |
 | DRC and LVS | no class of error beyond a stock block's | pass (62 of 308 windows; 28,667 markers in 15 rules that stock blocks break too); LVS passes with the register files as black boxes | first-full-pass, sign-off run |
 | equivalence, RTL and netlists | equivalent | pass, with `scan_en` at 0 | same |
-| static IR drop | 3% per rail | not measured: the workload failed on the final netlist (bench faults at reset and on `scan_out`) | same |
+| static IR drop | 3% per rail | 8.42% on VSS, 7.77% on VDD, worst at the payload register files; power 111.6 mW, of which 77.9 mW in the register files (their Liberty's clock pin energy plus the 12 mW the requirements assume) | first-full-pass, build/signoff/pass1_gates with the bench of 16b55ee |
 | layout rules: padding | no violation | 0 of 65,490 neighbour pairs too close | first-full-pass, `check_layout.tcl` |
 | layout rules: every fourth M6 and M7 track free | no violation | 81 shapes on reserved M6 tracks, all in the die margins (obstructions span the die from 5431214 on) | same |
 | layout rules: clock trunk on M6 and M7 | no violation | 2.5% of trunk wire on M6 and M7, 215 of 525 trunk nets off them | same |
 | skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` skew 116.4 ps, insertion up to 534.9 ps at SS | same |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, power, ir, clocks, electrical fail, slack open (structure, crossings and routing pass after the configuration fix) | first-full-pass, sign-off run |
+| gate-level simulation | every run on both netlists | 18 of 18 after the bench fix of 16b55ee (failed before on two bench faults) | first-full-pass, build/signoff/pass1_gates |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, clocks, electrical fail, slack open; gatesim and power pass after the bench fix, structure, crossings and routing after the configuration fix | first-full-pass, sign-off runs |
 
 ## Open items
 
@@ -84,9 +85,10 @@ ffcd130).
   first pass the flow held `scan_en` at 0 throughout (its constraints came
   from a synthesis before `SCAN_SHIFT_TIMED` was set), so `scan_en` was never
   buffered; that also gives the 9,977 slew misses under `electrical`.
-- The gate-level runs failed on two bench faults (outputs judged before reset
-  had acted from an all-ones start, and `scan_out` compared against 0), so
-  power and IR drop were not measured.
+- Static IR drop is 8.4% against 3%, worst at the payload register files. Their
+  Liberty draws about 66 mW of clock pin power on top of the 12 mW that the
+  requirements assume for the 14 macros, so the figure overstates the
+  macros. The drop at the assumed macro power is not measured yet.
 - The clock trunk rule is not held: clock nets route on M4 to M7, because with
   M6 and M7 alone the global router overflowed over the predictor pair at the
   north centre, where only M6 runs east-west. Clock pin slew, port register
