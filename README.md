@@ -99,6 +99,10 @@ ffcd130).
   simulated; it stands in `signoff/pending`.
 - One control mutant survives: the reset of the bus history valid bits, which
   no port shows, since every bus source is cleared at the first reset edge.
+- Two RTL assertions (`iq_queue.sv` and `iq_issue.sv`) are gated by the
+  reset flop, so in an RTL simulation from a random power-up state they fire
+  before the first reset edge. Netlists carry no assertions, so the
+  gate-level runs are not affected.
 - To keep every fourth M6 and M7 track free, the rails reach the M8/M9 mesh
   through narrow M5 straps between reserved tracks, so the grid is not on M8
   and M9 alone.
