@@ -81,6 +81,18 @@ second column.
      - not detail-routed
      - not read
      - write_stage_trial.rst
+   * - write-stage-trial-2
+     - 6b9b1b0 (RTL of 0c22d18, flow constraints of cb3456e)
+     - global route (5_1_grt), stopped before detailed routing
+     - 12
+     - 77,389 after synthesis, 93,550 after the tree
+     - -452.3 on global-route parasitics (placement repair -16.8, after the tree -72.6)
+     - -215.1 on global-route parasitics
+     - -94.3 on global-route parasitics
+     - 0
+     - not detail-routed
+     - not read
+     - write_stage_trial.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the first full

@@ -87,14 +87,76 @@ index inputs miss hold by up to 504 ps. The register file clock pins were
 attached to leaf nets 5.7 to 22.4 um from their drivers, as in the first full
 pass, where this path missed by 73 ps. The cause is not found yet.
 
+Second trial with the corrected constraints
+-------------------------------------------
+
+The same RTL was run again from synthesis at commit 6b9b1b0, with the flow's
+false path on ``scan_en`` setup in place from the start (build folder of its
+own, four threads, stopped after global routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first trial
+     - second trial
+   * - global placement, SS setup (flow constraints)
+     - -112.5 ps, TNS -439.6 ns (scan enable paths)
+     - -163.8 ps, TNS -45.1 ns
+   * - placement repair, SS setup
+     - -40.3 ps, TNS -120.3 ns (scan enable paths)
+     - -16.8 ps, TNS -1.8 ns
+   * - after the tree's repair (placement parasitics)
+     - -76.1 ps, 873 endpoints
+     - -72.6 ps, 777 endpoints
+   * - hold buffers, hold WNS where repair stopped
+     - 7,205, -63.2 ps
+     - 7,527, -56.0 ps
+   * - cells after the tree
+     - 93,986
+     - 93,550
+   * - global route overflow, usage, wire length
+     - 0, 42.3%, 1,133,061 um
+     - 0, 41.96%, 1,120,947 um
+   * - SS setup on global-route parasitics (sign-off's func constraints)
+     - WNS -523.5 ps, TNS -195.1 ns, 1,269 endpoints
+     - WNS -452.3 ps, TNS -215.1 ns, 1,300 endpoints
+   * - FF hold on global-route parasitics
+     - WNS -503.8 ps, TNS -126.8 ns, 2,569 endpoints
+     - WNS -94.3 ps, TNS -32.6 ns, 2,065 endpoints
+
+``scan_en`` is buffered in this run (the router no longer warns about its
+fanout). The predictor read clock arrives at 388.7 ps at FF, so the 817.5 ps
+of the first trial came from that run and not from the RTL; the worst hold
+is now -94.3 ps, from ``scoreboard.marked`` and the ``disp_*`` inputs into the
+dispatch group registers.
+
+The setup misses are still the D1 paths, now from the dispatch group
+registers::
+
+    (endpoints, WNS ps, TNS ns, start -> end)
+    256  -452.3  -104.8  dispatch.gen_group[*].data[*] -> scoreboard.marked[*]
+     56  -420.9   -20.8  dispatch.gen_group[*].data[*] -> gen_queue[*].queue.stage_wake[*]
+     96  -412.4   -31.2  dispatch.gen_group[*].data[*] -> gen_queue[*].queue.stage_entry[*]
+
+The worst path starts at a group register clocked at 561.0 ps, 151 ps after
+the scoreboard register that captures it (410.1 ps). The group registers sit
+behind the group clock gates, whose branch the tree builder left late. The
+data part takes 1,409 ps: a BUFx2 driving 38.1 fF (214.5 ps slew) ahead of
+the same-group tag compare, then the readiness and clear selects with three
+long buffered wires.
+
 Conclusions
 -----------
 
-* The write stage takes the entry write out of D1, as intended. On its own it
-  does not close D1: the slot pointer fanout and the same-group compare ahead
-  of the steering select still miss by 330 to 520 ps here.
-* The trial's placement was steered by the false scan enable paths, so the
-  next pass starts again from synthesis with the corrected constraints before
-  D1 is split further.
-* The predictor clock arrival at FF must be read on the next pass before any
-  hold repair.
+* The write stage takes the entry write out of D1, as intended. It does not
+  close D1 on its own: the dispatch group registers to the scoreboard clear
+  and to the write stage still miss by 410 to 450 ps at global routing in the
+  clean trial.
+* About 150 ps of that is clock skew: the dispatch group registers, behind
+  their clock gates, are clocked 151 ps after the registers they feed. The
+  rest is the steering and readiness logic with its long wires, which needs a
+  further split or moving the same-group compare and the scoreboard reads
+  into D0.
+* The 817.5 ps predictor clock of the first trial does not return in the
+  second, so it is not a property of the RTL.

@@ -21,8 +21,8 @@ in full. Its misses are below, in `runs/first_full_pass.rst` and in
 `signoff/pending`. Under the freeze, that run's report gave the reason for one
 RTL change since: a write stage (D2) between steering and the entry write,
 which takes the spare cycle of the plan. The write stage has passed the bench,
-coverage, mutants, the four-state simulation and the Murphi models, and one
-trial of the flow to global routing (`runs/write_stage_trial.rst`), but no
+coverage, mutants, the four-state simulation and the Murphi models, and two
+trials of the flow to global routing (`runs/write_stage_trial.rst`), but no
 routed pass yet.
 
 Capua-IQ is one flat level with no hardened block inside it, so the flat
@@ -76,11 +76,12 @@ ffcd130).
 
 - Setup at SS misses by 371 ps on the routed first pass. Most misses are the
   D1 dispatch write (steering, readiness and the write into 16 entries). The
-  write stage takes the entry write out of D1, but in its first trial the
-  steering and readiness still missed by 330 to 520 ps at global routing, on a
-  placement that was driven by false scan enable paths (now removed from the
-  flow constraints). D1 needs a further split, and the next pass starts again
-  from synthesis.
+  write stage takes the entry write out of D1, but in its second trial, with
+  the corrected flow constraints, the paths from the dispatch group registers
+  to the scoreboard clear and the write stage still missed by 410 to 450 ps at
+  global routing. About 150 ps of that is skew: the group registers sit behind
+  their clock gates and are clocked 151 ps late. D1 needs that skew removed and
+  a further split (`runs/write_stage_trial.rst`).
 - Hold at FF misses by 70 ps on scan inputs and dispatch registers. In the
   first pass the flow held `scan_en` at 0 throughout (its constraints came
   from a synthesis before `SCAN_SHIFT_TIMED` was set), so `scan_en` was never
