@@ -89,7 +89,9 @@ ffcd130).
 - Static IR drop is 8.4% against 3%, worst at the payload register files. Their
   Liberty draws about 66 mW of clock pin power on top of the 12 mW that the
   requirements assume for the 14 macros, so the figure overstates the
-  macros. The drop at the assumed macro power is not measured yet.
+  macros. With that power removed from a run-time copy of their Liberty, the
+  same run gives 1.63% on VSS and 1.15% on VDD at 47.5 mW; the configuration
+  does not use that copy yet.
 - The clock trunk rule is not held: clock nets route on M4 to M7, because with
   M6 and M7 alone the global router overflowed over the predictor pair at the
   north centre, where only M6 runs east-west. Clock pin slew, port register
