@@ -8,7 +8,7 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 
 export NUM_CORES
 
-.PHONY: all lint function coverage four-state entries bench model synth floorplan place cts route finish global-place early check-floorplan picture check-layout signoff ci clean
+.PHONY: all lint function coverage four-state entries bench model synth floorplan place cts route finish global-place early check-floorplan picture check-layout macro-libs signoff ci clean
 
 all: place
 
@@ -57,6 +57,10 @@ check-layout:
 	  RUN_LOG_NAME_STEM=check_layout
 
 # SIGN-OFF
+# Register file views for sign-off's power, with the power that the requirements assume
+macro-libs:
+	bash scripts/macro_libs.sh $(BUILD)/macro_libs
+
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and own checks
 signoff: finish
 	$(MAKE) views

@@ -32,6 +32,7 @@ record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
+step macro_libs bash scripts/macro_libs.sh build/macro_libs
 step signoff signoff run $CONFIG -j "$NUM_CORES" "${record[@]}" --out "$OUT/capua_iq"
 tail -1 "$OUT/signoff.log"
 

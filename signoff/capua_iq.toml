@@ -13,10 +13,13 @@ gds = "build/flow/results/asap7/capua_iq/base/6_final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+# made by scripts/macro_libs.sh (make macro-libs): the kit's view without its clock pin energy
+lib = { typical = "build/macro_libs/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+lib = { typical = "build/macro_libs/fakeregfile_32x46.lib" }
 
 [[mode]]
 name = "func"
