@@ -718,6 +718,16 @@ Clocks and modes
 
 Hold is checked at the fast corner with 8 ps uncertainty in both modes.
 
+The clock tree is built by the flow's tree builder from the placed registers.
+Before it is built, the clock pins of the 14 register files are taken off the
+clock nets, so that the builder does not give them a macro tree of their own
+well ahead of the flops. Afterwards each register file gets a leaf buffer of its
+own beside its pins, a copy of the nearest leaf buffer fed from the same net.
+Hung on that leaf net instead, the pins and their wire made it the slowest leaf
+of the tree, so the port registers on it were the latest of the block and the
+predictor read address missed hold by about 65 ps at FF. Buffers at the root of
+``aclk`` bring its mean arrival to that of ``clk``.
+
 Scan and clock gating
 =====================
 

@@ -55,16 +55,34 @@ dict for {net depth} [::tree_nets clk] {
 }
 
 # REGISTER FILE CLOCKS
-# Each clock pin taken off before the tree joins the nearest leaf net of its clock, so that the
-# register file is clocked with the flops around it.
+# Each register file gets a leaf buffer of its own beside its clock pins: a copy of the leaf buffer
+# nearest to them, fed from the same net, so that it is clocked with the flops around it. Hung
+# straight on that leaf net, the pins and their wire made it the slowest leaf of the tree, and the
+# port registers on it the latest of the block.
+set register_files {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  lassign [::nearest_net $leaves $pin_x $pin_y] best distance
-  $iterm connect $best
-  puts [format "Register file pin %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  dict lappend register_files [[$iterm getInst] getName] $iterm
 }
+set index 0
+dict for {name iterms} $register_files {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  lassign [::nearest_net $leaves $pin_x $pin_y] leaf distance
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] regfile_clock_buffer_$index]
+  set output [odb::dbNet_create $block regfile_clock_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms { $iterm connect $output }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Register file %s on %s, a copy of %s fed from %s" $name [$output getName] \
+    [$leaf_buffer getName] [$parent getName]]
+  incr index
+}
+global_connect
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival of the built tree, so the constraints are read
