@@ -94,6 +94,19 @@ second column.
      - not read
      - write_stage_trial.rst
 
+   * - trunk-floorplan-trial
+     - 134eef9 with the centre predictor pair split, trunk on M6 and M7 and the register file leaf buffers (RTL of 0c22d18)
+     - global route (5_1_grt), stopped before detailed routing
+     - 12
+     - 93,415 after global-route repair
+     - -1,019.6 on global-route parasitics (placement repair -37.3, after the tree -89.3)
+     - -530.6 on global-route parasitics
+     - -478.2 on global-route parasitics (after the tree -38.1)
+     - 0 with the trunk on M6 and M7
+     - not detail-routed
+     - not read
+     - trunk_floorplan_trial.rst
+
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the first full
 pass, against which the command's ``record`` check compares later runs.
