@@ -100,9 +100,11 @@ First review
        between the reads.
      - minor
      - a low-word read latches the upper bits
-     - ``axi_reset`` checks the latch with the upper bits at 0 only, because a
-       short run cannot reach a carry into bit 32; the carry case stays open in
-       the pending list
+     - ``axi_reset`` checks the latch in simulation with the upper bits at 0,
+       and the proof ``formal/csr_counter_read.sby`` (``make formal``) shows
+       for any counter value and any AXI4-Lite input that a high-word read
+       returns the upper bits as they stood at the low-word read, a carry into
+       bit 32 included
    * - DR-11
      - The plan has every input captured at its pin, but ``lsu_cancel`` must
        act in its arrival cycle.

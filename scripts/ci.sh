@@ -25,6 +25,7 @@ step() {
 # FUNCTION
 step function signoff run $CONFIG -j "$NUM_CORES" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci_function"
 step four_state bash scripts/xcheck_sim.sh --out "$BUILD/xcheck"
+step formal env BUILD="$BUILD" bash scripts/formal.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make global-place BUILD="$BUILD"

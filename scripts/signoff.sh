@@ -40,6 +40,7 @@ tail -1 "$OUT/signoff.log"
 step scan_shift bash scripts/scan_shift_sim.sh "$RESULTS/6_final.v" "$BUILD/scan_shift"
 step layout_rules make --no-print-directory check-layout BUILD="$BUILD"
 step four_state bash scripts/xcheck_sim.sh --out "$BUILD/xcheck"
+step formal env BUILD="$BUILD" bash scripts/formal.sh
 step entries bash scripts/entries_sim.sh --out "$BUILD/entries"
 
 echo "$passed passed, $failed failed"

@@ -98,8 +98,6 @@ ffcd130).
   skew and insertion delay miss too.
 - The design is about 95,000 cells at the smallest legal `ENTRIES` (12),
   above the 50,000 of the requirements.
-- A counter read across a carry into bit 32 (review case DR-10) is not
-  simulated; it stands in `signoff/pending`.
 - One control mutant survives: the reset of the bus history valid bits, which
   no port shows, since every bus source is cleared at the first reset edge.
 - Two RTL assertions (`iq_queue.sv` and `iq_issue.sv`) are gated by the
