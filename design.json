@@ -59,6 +59,7 @@
       "+test=random_b",
       "+test=wakeup_cases",
       "+test=dispatch_cases",
+      "+test=group_cases",
       "+test=writeback_cases",
       "+test=tag_reuse",
       "+test=axi_reset",

@@ -245,3 +245,77 @@ fixed there.
      - the eight write stage ready bits are in the cancel budget
      - pipeline model (``FIX_DR3_STAGE``), ``wakeup_cases``, timing of the
        cancel paths
+
+Dispatch split review
+=====================
+
+With the write stage in place, D1 still missed the clock by up to 452 ps on
+global-route parasitics, on paths from the dispatch buffer through the
+same-group tag compare, the steering chain and the scoreboard clear decode. The
+slot comparisons moved to D0 and the scoreboard clear moved behind a clear
+register. The change was reviewed in the same way, with the requirements and
+the changed specification only. No fault was found in the timing of the clear
+for a reader in the same group, in the next group, in a held group or in a check
+stage. One gap in the text could hide a deadlock, and each finding is fixed in
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The text did not say when a place of the clear register becomes
+       invalid. A tag left in it clears the scoreboard again in every cycle,
+       so the producer's own mark at S+4 is lost to the clear, and a later
+       reader compares a tag that no bus will carry again and waits forever.
+     - serious
+     - the register is written at every edge, a place is valid only in the
+       cycle after its slot was steered, and a tag stays exactly one cycle
+     - ``group_cases`` (consecutive and held groups), pipeline model
+       (``FIX_CLEAR_BYPASS``)
+   * - S-2
+     - The slot fields no longer reach a flop at the pin, because they pass
+       through the slot comparisons first. The exceptions of the timing
+       section and of the interface did not list them, and the slot 0 to
+       slot 5 compare spans about 175 um of the north edge.
+     - minor
+     - the exception is stated in both documents, and the dispatch input
+       derivation adds the compare path, with its figure known from placement
+     - timing of the ``disp_*`` input paths at SS
+   * - S-3
+     - The flop count and chain lengths of the scan section leave out the
+       comparison bits, the one-hot queues and the clear register.
+     - minor
+     - figures restated from the synthesis of the changed RTL
+     - flow run of the changed RTL
+   * - S-4
+     - The readiness text still said a same-cycle clear is visible in the
+       next cycle, and stated the same-group rule in two different ways.
+     - minor
+     - the clear is in the scoreboard from D2 + 1, and the rule is stated
+       once, on older slots still pending
+     - ``group_cases``
+   * - S-5
+     - "The dispatch read ports see the register's tags as clear in D2" named
+       the producer's cycle where the reader is in its own D1.
+     - minor
+     - restated as the cycle after the producer's D1
+     - ``group_cases``
+   * - S-6
+     - At a reset edge the reset's mark of every tag and a clear from the
+       register meet, and the text did not say which wins.
+     - minor
+     - the reset wins
+     - ``group_cases`` (reset after steering)
+   * - S-7
+     - Outside the change, the cancel budget said ``lsu_cancel`` suppresses
+       two scoreboard sets, which contradicts the scoreboard section, where
+       every set comes from registered history bits.
+     - minor
+     - the sentence is removed from the cancel budget
+     - none needed

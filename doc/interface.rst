@@ -19,7 +19,9 @@ Conventions
   load pipes 0 and 1 and appear on ``lsu_*`` at index p - 6.
 * Inputs are sampled at rising edges of their clock. Every output is driven by a
   flop. ``lsu_cancel`` and the predictor index act in the cycle in which they
-  arrive, and every other input is captured by a flop near its pin.
+  arrive, the dispatch slot fields pass through the slot comparisons on their
+  way into the dispatch buffer, and every other input is captured by a flop
+  near its pin.
 * A cycle is named by the edge that ends it. A register written at the end of a
   cycle is visible in the next one.
 * Budgets are the delays outside the block, counted from the mean clock arrival

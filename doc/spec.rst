@@ -111,17 +111,20 @@ and a register written at the end of a cycle is visible in the next one.
        copy registers its read address at the end of the cycle.
    * - D0
      - The group is on ``disp_*``. The predictor row is read and the counter of
-       each slot selected. The group and its counters enter the dispatch buffer
-       at the end of the cycle when ``disp_ready`` is high.
+       each slot selected. The tag and queue comparisons between the slots of
+       the group are made from the pins. The group, its counters and the
+       comparisons enter the dispatch buffer at the end of the cycle when
+       ``disp_ready`` is high.
    * - D1
      - The group is the head of the dispatch buffer. Steering, readiness,
        choice of the compared source and of the entry. Each steered operation
-       enters the write stage of its queue at the end of the cycle, and the
-       scoreboard clears each steered destination.
+       enters the write stage of its queue, and each steered destination the
+       clear register, at the end of the cycle.
    * - D2
      - The write stage updates the operation's readiness with the buses and
        kills of the cycle, as for an entry in the array, and writes the entry
-       and the payload word at the end of the cycle.
+       and the payload word at the end of the cycle. The scoreboard clears the
+       destinations held in the clear register.
    * - S
      - Wakeup and select in the queue (D2 + 1 at the earliest). Tag compare, OR
        of eight matches, request, 16-entry age pick and grant.
@@ -153,10 +156,10 @@ contention.
      - transfers with B at the end of the cycle
      - transfers with A
    * - D1
-     - steered ready, scoreboard bit of A cleared
+     - steered ready, A enters the clear register
      - steered waiting on A, because an older slot writes A in this cycle
    * - D2
-     - written ready
+     - written ready, scoreboard bit of A cleared
      - written waiting on A
    * - S of A
      - requests and is granted
@@ -184,6 +187,12 @@ steering and readiness of D1 together with the entry write missed the clock by
 about 300 ps on global-route parasitics in the first full pass. The gap between
 a single-cycle producer and its dependent is one cycle.
 
+The slot comparisons of D0 and the clear register came later, for the same
+reason. With the write stage in place, D1 still missed by up to 452 ps on
+global-route parasitics, on paths from the dispatch buffer through the
+same-group tag compare, the steering chain and the scoreboard clear decode.
+Neither change moves an operation by a cycle at the ports.
+
 Dispatch
 ========
 
@@ -197,6 +206,18 @@ when the buffer holds at most one group after that edge, and low at every edge
 at which the clock domain is in reset or its reset is on its way (section
 Resets). A group that arrives while the buffer is empty is the head in the next
 cycle, so six operations per cycle are sustained when every slot can be written.
+
+Each group register also holds the comparisons between the slots of its group,
+made in D0 from the pins, because they depend on the group alone. For every
+pair of slots i < j the buffer holds:
+
+* ``same_queue[i][j]``, slots i and j name the same queue;
+* ``feeds1[i][j]`` and ``feeds2[i][j]``, slot i has a valid destination and it
+  equals the tag of slot j's valid src1 or src2.
+
+Each slot's queue is also held one-hot. The comparisons are taken for the valid
+bits of the group as it arrives. D1 combines them with the slots that are still
+pending, so a group held over several cycles needs no new comparison.
 
 Steering
 --------
@@ -227,10 +248,15 @@ For each valid source of a slot we compute two bits in D1.
 * ``r``, the readiness rule of section Wakeup, kill and replay, over bus ages 0
   to 3 with the kill bits of the current cycle applied.
 
-When an older slot of the same group writes the tag as its destination in the
-same cycle, both bits are taken as 0, because the scoreboard clear of that tag
-is not visible until the next cycle. An invalid source counts as ``sb = 1`` and
-``r = 1``.
+When an older slot of the same group that is still pending writes the tag as
+its destination, both bits are taken as 0, because the scoreboard clear of that
+tag is not in the scoreboard until D2 + 1 of that slot. When the tag is in the
+clear register, which covers the cycle after a producer's D1 (section
+Scoreboard), ``sb`` is taken as 0. ``r`` needs no such rule there, because under
+the tag reuse rule no bus carries a tag in the cycles around its new producer's
+dispatch. So ``sb`` in D1 equals the scoreboard as it would stand if each clear
+had been written at the end of the D1 of its producer. An invalid source counts
+as ``sb = 1`` and ``r = 1``.
 
 Kinds
 -----
@@ -274,8 +300,8 @@ source, and with the bus and age at which that source was found. When several
 live matches exist, the oldest age wins and then the lowest bus. A source found
 only in the scoreboard, or an invalid source, is settled.
 
-At the end of D1 each steered slot with a valid destination clears that tag in
-the scoreboard.
+At the end of D1 each steered slot with a valid destination enters that tag
+into the clear register, which has one place per slot.
 
 Write stage
 -----------
@@ -509,9 +535,9 @@ does not mark again.
    * - event
      - written at the end of
      - visible from
-   * - dispatch of a new producer (clear)
-     - D1
-     - D1 + 1
+   * - dispatch of a new producer (clear), through the clear register
+     - D2
+     - D1 + 1 at dispatch, through the clear register, and D2 + 1 elsewhere
    * - single-cycle result (ports 0 to 4), broadcast in S+1
      - S+4, when not killed
      - S+5
@@ -528,6 +554,18 @@ does not mark again.
 It has 20 read ports (12 for dispatch, 8 for the check stages), 10 set ports and
 6 clear ports. A clear and a set of one tag in one cycle leave it clear. This
 cannot happen under the tag reuse rule of section Contracts.
+
+The clear ports are fed from the clear register, six tags with a valid bit each.
+It is written at every edge: place s takes the destination tag of slot s of the
+head group, valid when that slot was steered in the cycle with a valid
+destination, so a tag stays exactly one cycle. Reset of ``clk`` empties it, and
+at a reset edge the reset's mark of every tag wins over the clear ports. The
+dispatch read ports see the register's tags as clear in the cycle after the
+producer's D1 (section Readiness at write), and the check stages do not need to. A check stage reads a tag only for an
+operation that names it as a source, and under the tag reuse rule no operation
+that reads the previous producer of a tag is left when the tag is dispatched
+again, while a reader of the new producer reaches its check stage at D1 + 4 of
+that producer at the earliest.
 
 Writeback buffer
 ================
@@ -927,8 +965,10 @@ its figures are estimates.
 
 Every input is captured by a flop close to its pin, and every output is driven by
 a flop close to its pin. There is no path from port to port. The exceptions are
-``lsu_cancel``, which acts in its arrival cycle, and ``disp_pc_index``, which
-goes to the predictor read address through the capture select.
+``lsu_cancel``, which acts in its arrival cycle, ``disp_pc_index``, which
+goes to the predictor read address through the capture select, and the slot
+fields ``disp_valid``, ``disp_queue``, ``disp_dst_*`` and ``disp_src*``, which
+pass through the slot comparisons of D0 on their way into the dispatch buffer.
 
 Derivations
 -----------
@@ -939,7 +979,7 @@ about 15 ps of setup.
 ``lsu_cancel``
    The cancel arrives 765 ps after the clock and must clear the ready bits of
    all 128 entries and of the eight write stages, reach the dispatch readiness
-   and the eight check stages, and suppress two scoreboard sets. 1176 - 765 - 35 = 376 ps remain. The setup of
+   and the eight check stages. 1176 - 765 - 35 = 376 ps remain. The setup of
    the ready flop leaves 361 ps, and the 5% derate leaves about 340 ps of path.
    The cancel gets its own buffer tree from the east edge, placed before the
    rest of the repair.
@@ -955,7 +995,11 @@ Dispatch inputs
    about 565 ps after setup and derate. The tightest path runs from
    ``disp_valid`` through the capture select into the read address of the
    predictor macros. Its figure rests on the macros' typical-only Liberty and
-   is an estimate.
+   is an estimate. The slot comparisons compare the destination of slot 0 with
+   the sources of slot 5, whose pins lie about 175 um apart on the north edge.
+   That wire and an 8-bit compare must fit in the same 565 ps, so the compares
+   are placed in the band under the pins. Its figure is known only from
+   placement.
 
 Catch-all outputs
    ``disp_ready`` and ``disp_credit`` have 1176 - 765 - 35 = 376 ps, so they are

@@ -5,6 +5,7 @@ const
   FIX_DR3: true;               -- kills of the current cycle apply at steering and at a swap
   FIX_DR3_STAGE: true;         -- kills of D2 apply to the op in the write stage
   FIX_DR4: true;               -- a source written by an older slot in the same cycle waits
+  FIX_CLEAR_BYPASS: true;      -- a tag in the clear register reads as clear at steering
   FIX_SWAP_CANCEL: true;       -- a kill of the old compared source does not clear a swap
   FIX_STORE_CANCEL: true;      -- lsu_cancel kills only a load's own wakeup
   FIX_WB_SKIP: true;           -- skip the load picker in every cycle a writeback tag waits
@@ -123,6 +124,7 @@ var
   -- dispatch
   disp_ready: boolean;
   groups: array[0..1] of group_rec_t;
+  clearing: array[tag_t] of boolean;  -- clear register, by tag
 
   -- queues
   entries: array[queue_t] of array[index_t] of entry_rec_t;
@@ -247,6 +249,17 @@ end;
 function marked(o: operand_t): boolean;
 begin
   return !o.valid | scoreboard[o.id];
+end;
+
+function in_clear_register(o: operand_t): boolean;
+begin
+  return o.valid & clearing[o.id];
+end;
+
+-- The scoreboard as it stands once the clear register has been applied.
+function marked_after_clears(o: operand_t): boolean;
+begin
+  return marked(o) & !in_clear_register(o);
 end;
 
 -- Entry wake state from a match: ready, bus, and age as seen next cycle.
@@ -510,6 +523,7 @@ begin
   wb_skip := false;
   for t: tag_t do
     scoreboard[t] := true;
+    clearing[t] := false;
     missed[t] := false;
     undefine quiet[t];
     available[t] := true;
@@ -859,6 +873,16 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
               endif;
             endfor;
           endif;
+          if FIX_CLEAR_BYPASS then
+            if in_clear_register(op.src1) then
+              r1 := false;
+              s1 := false;
+            endif;
+            if in_clear_register(op.src2) then
+              r2 := false;
+              s2 := false;
+            endif;
+          endif;
           ready_kind := s1 & s2;
 
           found_target := false;
@@ -1085,15 +1109,20 @@ ruleset cancel: boolean; wb: 0..TAGS+1; predict0: boolean; predict1: boolean do
     endfor;
 
     -- END OF CYCLE: SCOREBOARD, CLEAR WINS
+    -- The value of a tag is gone once its new producer is steered, a cycle
+    -- before the scoreboard bit follows from the clear register.
     for tg: tag_t do
       if sets[tg] then
         scoreboard[tg] := true;
         available[tg] := true;
       endif;
-      if clears[tg] then
+      if clearing[tg] then
         scoreboard[tg] := false;
+      endif;
+      if clears[tg] then
         available[tg] := false;
       endif;
+      clearing[tg] := clears[tg];
     endfor;
 
     -- END OF CYCLE: QUEUE REGISTERS
@@ -1249,20 +1278,30 @@ invariant "a tag has one producer at a time"
 -- DATA
 
 invariant "the scoreboard marks only values that exist"
-  forall t: tag_t do scoreboard[t] -> available[t] end;
+  forall t: tag_t do (scoreboard[t] & !clearing[t]) -> available[t] end;
 
 invariant "a ready entry holds marked sources"
   (entries[ALU][ALU_READY_ENTRY].valid
-    -> (marked(entries[ALU][ALU_READY_ENTRY].compared) & marked(entries[ALU][ALU_READY_ENTRY].other)))
+    -> (marked_after_clears(entries[ALU][ALU_READY_ENTRY].compared)
+        & marked_after_clears(entries[ALU][ALU_READY_ENTRY].other)))
   & (held(ALU, ALU_READY_ENTRY)
-    -> (marked(write_stage[ALU].entry.compared) & marked(write_stage[ALU].entry.other)));
+    -> (marked_after_clears(write_stage[ALU].entry.compared)
+        & marked_after_clears(write_stage[ALU].entry.other)));
+
+-- The check stage reads the scoreboard without the clear register.
+invariant "no check reads a tag in the clear register"
+  forall q: queue_t do
+    check[q].valid
+      -> !(in_clear_register(entries[q][check[q].index].compared)
+           | in_clear_register(entries[q][check[q].index].other))
+  end;
 
 -- A waiting entry whose compared source is marked and not waiting in the
 -- writeback buffer will never see another broadcast of it.
 function lost_wakeup(q: queue_t; i: index_t; e: entry_rec_t): boolean;
 begin
   return !is_ready_entry(q, i) & !e.ready & e.compared.valid
-         & scoreboard[e.compared.id] & !pending_writeback(e.compared.id);
+         & marked_after_clears(e.compared) & !pending_writeback(e.compared.id);
 end;
 
 invariant "no entry waits on a wakeup that has passed"

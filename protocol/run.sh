@@ -70,6 +70,9 @@ check pipeline_no_dr3_stage "$out/pipeline_no_dr3_stage.m" "confirmed with its"
 variant "$here/pipeline.m" FIX_DR4 false pipeline_no_dr4
 check pipeline_no_dr4 "$out/pipeline_no_dr4.m" "a ready entry holds marked sources"
 
+variant "$here/pipeline.m" FIX_CLEAR_BYPASS false pipeline_no_clear_bypass
+check pipeline_no_clear_bypass "$out/pipeline_no_clear_bypass.m" "a ready entry holds marked sources"
+
 variant "$here/pipeline.m" FIX_SWAP_CANCEL false pipeline_no_swap_cancel
 check pipeline_no_swap_cancel "$out/pipeline_no_swap_cancel.m" "no entry waits on a wakeup that has passed"
 

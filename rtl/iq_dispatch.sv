@@ -67,7 +67,7 @@ module iq_dispatch
 );
 
   typedef struct packed {
-    logic [2:0]           target;   // queue of the operation
+    logic [QUEUES-1:0]    target;   // queue of the operation, one-hot
     logic                 dst_valid;
     logic [TAG_W-1:0]     dst_tag;
     logic                 src1_valid;
@@ -81,13 +81,27 @@ module iq_dispatch
   } slot_t;
 
   localparam int GROUPS = 2;
+  localparam int PAIRS = SLOTS*(SLOTS-1)/2;
+
+  // Comparisons between an older slot i and a younger slot j of one group
+  typedef struct packed {
+    logic [PAIRS-1:0] same_queue;
+    logic [PAIRS-1:0] feeds1;       // destination of i is src1 of j
+    logic [PAIRS-1:0] feeds2;       // destination of i is src2 of j
+  } links_t;
+
+  // Pairs are numbered by the younger slot first, so slot j owns bits
+  // j*(j-1)/2 up to j*(j-1)/2 + j - 1.
+  function automatic int pair(input int older, input int younger);
+    return younger*(younger-1)/2 + older;
+  endfunction
 
   // INCOMING GROUP
   slot_t [SLOTS-1:0] incoming;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      incoming[s].target = disp_queue[s*3 +: 3];
+      incoming[s].target = QUEUES'(1) << disp_queue[s*3 +: 3];
       incoming[s].dst_valid = disp_dst_valid[s];
       incoming[s].dst_tag = disp_dst_tag[s*TAG_W +: TAG_W];
       incoming[s].src1_valid = disp_src1_valid[s];
@@ -101,6 +115,19 @@ module iq_dispatch
     end
   end
 
+  // SLOT COMPARISONS
+  links_t incoming_links;
+
+  always_comb begin
+    for (int j = 1; j < SLOTS; j++) begin
+      for (int i = 0; i < j; i++) begin
+        incoming_links.same_queue[pair(i, j)] = disp_queue[i*3 +: 3] == disp_queue[j*3 +: 3];
+        incoming_links.feeds1[pair(i, j)] = incoming[i].dst_valid & incoming[j].src1_valid & incoming[i].dst_tag == incoming[j].src1_tag;
+        incoming_links.feeds2[pair(i, j)] = incoming[i].dst_valid & incoming[j].src2_valid & incoming[i].dst_tag == incoming[j].src2_tag;
+      end
+    end
+  end
+
   logic transfer;
 
   assign transfer = disp_ready & |disp_valid;
@@ -110,13 +137,16 @@ module iq_dispatch
   // Two group registers used in turn. An arriving group is loaded straight
   // from the pins into the free register (the head register only when the
   // buffer is empty), so the late steering result moves only the head
-  // pointer and the slot valid bits.
+  // pointer and the slot valid bits. The slot comparisons are loaded with the
+  // group, so D1 only masks them with the pending slots.
   logic                  head_ptr;
-  logic [SLOTS-1:0]      slot_ptr;       // copies of head_ptr for the steering fields
+  logic [SLOTS-1:0]      slot_ptr;       // copies of head_ptr for the valid bits, tags and counters
   logic [SLOTS-1:0]      op_ptr;         // copies of head_ptr for the payload
+  logic [SLOTS-1:0]      link_ptr;       // copies of head_ptr for the queue and the slot comparisons
   logic                  tail_ptr;
   logic [SLOTS-1:0]      group_valid [GROUPS];
   slot_t [SLOTS-1:0]     group_data [GROUPS];
+  links_t                group_links [GROUPS];
   logic                  head_busy;
   logic                  second_busy;
   logic                  head_done;
@@ -130,6 +160,7 @@ module iq_dispatch
     logic          load;
     logic          group_clk;
     slot_t [SLOTS-1:0] data;
+    links_t        links;
 
     assign load = transfer & (tail_ptr == 1'(g));
 
@@ -140,10 +171,13 @@ module iq_dispatch
       .gated_clk   (group_clk)
     );
 
-    always_ff @(posedge group_clk)
+    always_ff @(posedge group_clk) begin
       data <= incoming;
+      links <= incoming_links;
+    end
 
     assign group_data[g] = data;
+    assign group_links[g] = links;
   end
 
   // Each slot reads the head through its own copies of the pointer, so that no
@@ -153,9 +187,11 @@ module iq_dispatch
     if (clk_reset) begin
       slot_ptr <= '0;
       op_ptr <= '0;
+      link_ptr <= '0;
     end else begin
       slot_ptr <= slot_ptr ^ {SLOTS{head_done}};
       op_ptr <= op_ptr ^ {SLOTS{head_done}};
+      link_ptr <= link_ptr ^ {SLOTS{head_done}};
     end
   end
 
@@ -180,13 +216,22 @@ module iq_dispatch
 
   // HEAD GROUP
   slot_t [SLOTS-1:0] head;
+  links_t            head_links;
   logic [SLOTS-1:0]  pending;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       head[s] = slot_ptr[s] ? group_data[1][s] : group_data[0][s];
       head[s].op = op_ptr[s] ? group_data[1][s].op : group_data[0][s].op;
+      head[s].target = link_ptr[s] ? group_data[1][s].target : group_data[0][s].target;
       pending[s] = slot_ptr[s] ? group_valid[1][s] : group_valid[0][s];
+    end
+    for (int j = 1; j < SLOTS; j++) begin
+      for (int i = 0; i < j; i++) begin
+        head_links.same_queue[pair(i, j)] = link_ptr[j] ? group_links[1].same_queue[pair(i, j)] : group_links[0].same_queue[pair(i, j)];
+        head_links.feeds1[pair(i, j)] = link_ptr[j] ? group_links[1].feeds1[pair(i, j)] : group_links[0].feeds1[pair(i, j)];
+        head_links.feeds2[pair(i, j)] = link_ptr[j] ? group_links[1].feeds2[pair(i, j)] : group_links[0].feeds2[pair(i, j)];
+      end
     end
   end
 
@@ -210,10 +255,26 @@ module iq_dispatch
       produced1[j] = 1'b0;
       produced2[j] = 1'b0;
       for (int i = 0; i < j; i++) begin
-        if (pending[i] && head[i].dst_valid && head[i].dst_tag == head[j].src1_tag)
-          produced1[j] = 1'b1;
-        if (pending[i] && head[i].dst_valid && head[i].dst_tag == head[j].src2_tag)
-          produced2[j] = 1'b1;
+        produced1[j] = produced1[j] | (pending[i] & head_links.feeds1[pair(i, j)]);
+        produced2[j] = produced2[j] | (pending[i] & head_links.feeds2[pair(i, j)]);
+      end
+    end
+  end
+
+  // TAGS IN THE CLEAR REGISTER
+  // The scoreboard clears these tags only at the end of this cycle, so a
+  // dispatch read of one of them is taken as unmarked. Both sides are
+  // registers, so the compare is done while the scoreboard is read.
+  logic [SLOTS-1:0] clearing1;
+  logic [SLOTS-1:0] clearing2;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      clearing1[s] = 1'b0;
+      clearing2[s] = 1'b0;
+      for (int c = 0; c < SLOTS; c++) begin
+        clearing1[s] = clearing1[s] | (clear_valid[c] & clear_tag[c*TAG_W +: TAG_W] == head[s].src1_tag);
+        clearing2[s] = clearing2[s] | (clear_valid[c] & clear_tag[c*TAG_W +: TAG_W] == head[s].src2_tag);
       end
     end
   end
@@ -262,8 +323,8 @@ module iq_dispatch
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      marked1[s] = !head[s].src1_valid | (sb_read_ready[2*s] & !produced1[s]);
-      marked2[s] = !head[s].src2_valid | (sb_read_ready[2*s+1] & !produced2[s]);
+      marked1[s] = !head[s].src1_valid | (sb_read_ready[2*s] & !produced1[s] & !clearing1[s]);
+      marked2[s] = !head[s].src2_valid | (sb_read_ready[2*s+1] & !produced2[s] & !clearing2[s]);
       ready_kind[s] = marked1[s] & marked2[s];
 
       source1[s] = prepare_source(head[s].src1_valid & !produced1[s], marked1[s], head[s].src1_tag);
@@ -287,9 +348,8 @@ module iq_dispatch
     for (int j = 0; j < SLOTS; j++) begin
       queue_older[j] = 1'b0;
       for (int i = 0; i < j; i++)
-        if (pending[i] && head[i].target == head[j].target)
-          queue_older[j] = 1'b1;
-      has_entry[j] = free_wake_entry[head[j].target] | (ready_kind[j] & free_ready_entry[head[j].target]);
+        queue_older[j] = queue_older[j] | (pending[i] & head_links.same_queue[pair(i, j)]);
+      has_entry[j] = |(head[j].target & free_wake_entry) | (ready_kind[j] & |(head[j].target & free_ready_entry));
       slot_ok[j] = !queue_older[j] & has_entry[j];
     end
   end
@@ -309,13 +369,19 @@ module iq_dispatch
     head_done = head_busy & clear_so_far;
   end
 
-  // SCOREBOARD CLEARS
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      clear_valid[s] = written[s] & head[s].dst_valid;
-      clear_tag[s*TAG_W +: TAG_W] = head[s].dst_tag;
-    end
+  // CLEAR REGISTER
+  // The scoreboard clears these tags at the end of D2.
+  always_ff @(posedge clk) begin
+    if (clk_reset)
+      clear_valid <= '0;
+    else
+      for (int s = 0; s < SLOTS; s++)
+        clear_valid[s] <= written[s] & head[s].dst_valid;
   end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      clear_tag[s*TAG_W +: TAG_W] <= head[s].dst_tag;
 
   // QUEUE WRITE PORTS
   // The oldest pending slot of a queue is the only one that can be written
@@ -327,14 +393,9 @@ module iq_dispatch
   logic [QUEUES-1:0] queue_tie_src2;
 
   always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      logic taken;
-      taken = 1'b0;
-      for (int s = 0; s < SLOTS; s++) begin
-        oldest_slot[q][s] = pending[s] & head[s].target == 3'(q) & !taken;
-        taken = taken | (pending[s] & head[s].target == 3'(q));
-      end
-    end
+    for (int q = 0; q < QUEUES; q++)
+      for (int s = 0; s < SLOTS; s++)
+        oldest_slot[q][s] = pending[s] & head[s].target[q] & !queue_older[s];
   end
 
   always_comb begin

@@ -102,6 +102,10 @@ package iq_bench_pkg;
     bit [OP_W-1:0] payload;
     bit want_dst;
     int forced_tag;                 // -1 takes a tag from the free list
+    int forced_source [2];          // tag of a ready source, -1 takes a settled tag
+    int idle_dst_pin;               // pin value of an invalid destination, -1 random
+    int idle_source_pin [2];        // pin value of an invalid source, -1 random
+    bench_op idle_source_copy [2];  // an invalid source shows this operation's destination
     source_kind_t source_kind [2];
     bench_op source_op [2];
     bit fallback_ready;             // random traffic: a lost producer becomes a ready source
@@ -137,6 +141,13 @@ package iq_bench_pkg;
       payload = '0;
       want_dst = destination;
       forced_tag = -1;
+      forced_source[0] = -1;
+      forced_source[1] = -1;
+      idle_dst_pin = -1;
+      idle_source_pin[0] = -1;
+      idle_source_pin[1] = -1;
+      idle_source_copy[0] = null;
+      idle_source_copy[1] = null;
       source_kind[0] = SOURCE_NONE;
       source_kind[1] = SOURCE_NONE;
       source_op[0] = null;
@@ -220,12 +231,16 @@ package iq_bench_pkg;
     bit [11:0] pc_index [SLOTS];
     int not_before;
     bit random_content;
+    bit idle_set [SLOTS];           // an empty slot shows idle_pins
+    bit [31:0] idle_pins [SLOTS];   // queue, valid bits and tags, packed as the random junk
 
     function new();
       foreach (slot_op[s]) begin
         slot_op[s] = null;
         pc_valid[s] = 1'b0;
         pc_index[s] = '0;
+        idle_set[s] = 1'b0;
+        idle_pins[s] = '0;
       end
       not_before = 0;
       random_content = 1'b0;
@@ -246,6 +261,7 @@ package iq_bench_pkg;
     int credits [QUEUES];
     bench_op tag_owner [TAGS];
     int tag_readers [TAGS];
+    bit reserved [TAGS];            // never given out from the free list
     bench_group pending [$];
     bench_group current;
     bench_group shown;
@@ -285,6 +301,8 @@ package iq_bench_pkg;
         pc_pool[i] = rng.bits(12);
       pc_valid_lines = '0;
       pc_index_lines = '0;
+      foreach (reserved[t])
+        reserved[t] = 1'b0;
       reset_state();
     endfunction
 
@@ -344,12 +362,12 @@ package iq_bench_pkg;
       int start;
       for (int i = 0; i < 24; i++) begin
         int t = rng.below(TAGS);
-        if (tag_free(t, now))
+        if (tag_free(t, now) && !reserved[t])
           return t;
       end
       start = rng.below(TAGS);
       for (int i = 0; i < TAGS; i++)
-        if (tag_free((start + i) % TAGS, now))
+        if (tag_free((start + i) % TAGS, now) && !reserved[(start + i) % TAGS])
           return (start + i) % TAGS;
       return -1;
     endfunction
@@ -375,7 +393,7 @@ package iq_bench_pkg;
         op.producer[k] = null;
         case (op.source_kind[k])
           SOURCE_READY: begin
-            int t = pick_settled_tag(now);
+            int t = op.forced_source[k] >= 0 ? op.forced_source[k] : pick_settled_tag(now);
             if (t >= 0) begin
               op.src_valid[k] = 1'b1;
               op.src_tag[k] = 8'(t);
@@ -519,6 +537,16 @@ package iq_bench_pkg;
       current = g;
     endfunction
 
+    function bit [7:0] idle_pin(int forced);
+      return forced >= 0 ? 8'(forced) : 8'(rng.bits(8));
+    endfunction
+
+    function bit [7:0] idle_source(bench_op op, int k);
+      if (op.idle_source_copy[k] != null)
+        return op.idle_source_copy[k].dst_tag;
+      return idle_pin(op.idle_source_pin[k]);
+    endfunction
+
     // Inputs of the dispatch port for this cycle
     function iq_inputs_t prepare(iq_inputs_t in, bit ready_now, int now);
       bit presented_now = 1'b0;
@@ -533,12 +561,23 @@ package iq_bench_pkg;
           in.disp_valid[s] = 1'b1;
           in.disp_queue[s*3 +: 3] = 3'(op.queue);
           in.disp_dst_valid[s] = op.dst_valid;
-          in.disp_dst_tag[s*8 +: 8] = op.dst_valid ? op.dst_tag : rng.bits(8);
+          in.disp_dst_tag[s*8 +: 8] = op.dst_valid ? op.dst_tag : idle_pin(op.idle_dst_pin);
           in.disp_src1_valid[s] = op.src_valid[0];
-          in.disp_src1_tag[s*8 +: 8] = op.src_valid[0] ? op.src_tag[0] : rng.bits(8);
+          in.disp_src1_tag[s*8 +: 8] = op.src_valid[0] ? op.src_tag[0] : idle_source(op, 0);
           in.disp_src2_valid[s] = op.src_valid[1];
-          in.disp_src2_tag[s*8 +: 8] = op.src_valid[1] ? op.src_tag[1] : rng.bits(8);
+          in.disp_src2_tag[s*8 +: 8] = op.src_valid[1] ? op.src_tag[1] : idle_source(op, 1);
           in.disp_op[s*OP_W +: OP_W] = op.payload;
+        end
+        else if (current != null && current.idle_set[s]) begin
+          bit [31:0] junk = current.idle_pins[s];
+          in.disp_queue[s*3 +: 3] = junk[2:0];
+          in.disp_dst_valid[s] = junk[3];
+          in.disp_dst_tag[s*8 +: 8] = junk[15:8];
+          in.disp_src1_valid[s] = junk[4];
+          in.disp_src1_tag[s*8 +: 8] = junk[23:16];
+          in.disp_src2_valid[s] = junk[5];
+          in.disp_src2_tag[s*8 +: 8] = junk[31:24];
+          in.disp_op[s*OP_W +: OP_W] = rng.bits(OP_W);
         end
         else if (rng.chance(junk_percent)) begin
           bit [63:0] junk = rng.next();
@@ -1110,6 +1149,15 @@ package iq_bench_pkg;
         20: return m20.counter(n);
         24: return m24.counter(n);
         default: return m16.counter(n);
+      endcase
+    endfunction
+
+    function int free_entries(int queue_number, bit ready_kind);
+      case (size)
+        12: return m12.free_entries(queue_number, ready_kind);
+        20: return m20.free_entries(queue_number, ready_kind);
+        24: return m24.free_entries(queue_number, ready_kind);
+        default: return m16.free_entries(queue_number, ready_kind);
       endcase
     endfunction
 

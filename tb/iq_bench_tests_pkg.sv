@@ -1632,13 +1632,438 @@ package iq_bench_tests_pkg;
       ports.final_check();
     endtask
 
+    // GROUP CASES
+    int order [QUEUES];
+
+    // Queues in a random order, so the first six are distinct
+    function void shuffle_queues();
+      foreach (order[q])
+        order[q] = q;
+      for (int q = QUEUES - 1; q > 0; q--) begin
+        int k = rng.below(q + 1);
+        int swap = order[q];
+        order[q] = order[k];
+        order[k] = swap;
+      end
+    endfunction
+
+    // Cycle in which slot j is steered, counted from the head cycle (D1),
+    // when every queue has a free entry
+    function int steer_offset(bench_op ops [6], int j);
+      int offset [6];
+      for (int s = 0; s <= j; s++) begin
+        offset[s] = s == 0 ? 0 : offset[s - 1];
+        if (ops[s] == null)
+          continue;
+        for (int o = 0; o < s; o++)
+          if (ops[o] != null && ops[o].queue == ops[s].queue && offset[o] == offset[s])
+            offset[s] = offset[s] + 1;
+      end
+      return offset[j];
+    endfunction
+
+    // Ready operations of one group in idle queues leave six cycles after
+    // the transfer, plus one for every cycle that steering holds them
+    task expect_ready_group(bench_op ops [6], string what);
+      for (int s = 0; s < SLOTS; s++)
+        if (ops[s] != null)
+          wait_left(ops[s]);
+      for (int s = 0; s < SLOTS; s++) begin
+        int due;
+        if (ops[s] == null)
+          continue;
+        due = ops[s].dispatch_cycle + 6 + steer_offset(ops, s);
+        if (ops[s].leave_cycle != due)
+          fail($sformatf("%s: %s in slot %0d left in cycle %0d, expected %0d", what, ops[s].name(), s, ops[s].leave_cycle, due));
+      end
+    endtask
+
+    task wait_dispatched(bench_op op, int limit = 400);
+      int start = cycle;
+      while (op.dispatch_cycle < 0 && cycle - start < limit)
+        tick();
+    endtask
+
+    // Group N+1 transfers in the cycle after group N, so its first steering
+    // cycle is the write stage cycle of the last producers of group N.
+    // Reader j takes source k from producer (j + shift) % 6, and its other
+    // source is ready (other 0), invalid (1) or from producer
+    // (j + second) % 6 (2). Group N names a queue again "repeats" times, so
+    // it is steered over more than one cycle. Blocked producers wait on a
+    // parked load, so a reader that finds its tag marked too early leaves
+    // before its producer.
+    task consecutive_group_case(int shift, int k, int other, int second, bit blocked, int repeats = 0);
+      bench_op park = blocked ? missed_load(6 + rng.below(2), "park") : null;
+      bench_op producers [6];
+      bench_op readers [6];
+      if (blocked)
+        park_load(park);
+
+      shuffle_queues();
+      for (int s = 0; s < SLOTS; s++) begin
+        producers[s] = op_on(order[s], 1'b1, "producer");
+        producers[s].slot = s;
+        if (blocked)
+          producers[s].depend(1, park);
+        else
+          producers[s].ready_source(1);
+        if (rng.chance(60))
+          producers[s].ready_source(0);
+      end
+      for (int r = 0; r < repeats; r++) begin
+        int m = rng.between(1, SLOTS - 1);
+        producers[m].queue = producers[rng.below(m)].queue;
+      end
+
+      shuffle_queues();
+      for (int j = 0; j < SLOTS; j++) begin
+        readers[j] = op_on(order[j], 1'b1, "reader");
+        readers[j].slot = j;
+        readers[j].depend(k, producers[(j + shift) % SLOTS]);
+        case (other)
+          0: readers[j].ready_source(1 - k);
+          2: readers[j].depend(1 - k, producers[(j + second) % SLOTS]);
+          default: ;
+        endcase
+      end
+      send(producers[0], producers[1], producers[2], producers[3], producers[4], producers[5]);
+      send(readers[0], readers[1], readers[2], readers[3], readers[4], readers[5]);
+      wait_dispatched(readers[0]);
+      if (readers[0].dispatch_cycle != producers[0].dispatch_cycle + 1)
+        fail($sformatf("bench: consecutive group case %0d/%0d/%0d missed its cycle (transfers %0d and %0d)", shift, k, other,
+                       producers[0].dispatch_cycle, readers[0].dispatch_cycle));
+      if (blocked) begin
+        ticks(16);
+        lsu.free_writeback(park, cycle + 1);
+      end
+      drain();
+      $display("consecutive group case shift %0d src%0d other %0d second %0d blocked %0d repeats %0d: transfer %0d, producers left %0d..%0d, readers left %0d..%0d",
+               shift, k + 1, other, second, blocked, repeats, producers[0].dispatch_cycle,
+               producers[0].leave_cycle, producers[5].leave_cycle, readers[0].leave_cycle, readers[5].leave_cycle);
+    endtask
+
+    // Slot i writes T and slot j reads it as source k, with its other
+    // source ready. Slot j is steered "hold" cycles after slot i, because
+    // slots after slot i, up to slot j, repeat the queue of an older slot
+    // (by_entry 0), or because the queue of slot j has no free wakeup entry
+    // until then (by_entry 1).
+    task held_reader_case(int i, int j, int k, int hold, bit by_entry, bit blocked);
+      bench_op park = null;
+      bench_op block = null;
+      bench_op ops [6];
+      int queue [6];
+      int transfer;
+      int free_seen [3];
+
+      shuffle_queues();
+      foreach (queue[s])
+        queue[s] = order[s];
+      if (blocked)
+        park = missed_load(queue[j] == 7 ? 7 : 6, "park");
+      if (by_entry)
+        block = missed_load(queue[j] == 7 ? 6 : 7, "block");
+      else begin
+        // the first repeat comes after slot i, the second after the first
+        int m = j > i + 1 && !(hold == 2 && j == i + 2) ? rng.between(i + 1, j - 1) : (hold == 2 ? i + 1 : j);
+        queue[m] = queue[rng.below(m)];
+        if (hold == 2) begin
+          int m2 = rng.between(m + 1, j);
+          queue[m2] = queue[m];
+        end
+      end
+
+      if (block != null && park != null)
+        park_loads(block, park);
+      else if (block != null)
+        park_load(block);
+      else if (park != null)
+        park_load(park);
+      if (by_entry)
+        fill_wakeup_entries(block, queue[j]);
+
+      for (int s = 0; s < SLOTS; s++) begin
+        ops[s] = op_on(queue[s], 1'b1, s == i ? "writer" : (s == j ? "held reader" : ""));
+        ops[s].slot = s;
+        if (s != j && rng.chance(70))
+          ops[s].ready_source(0);
+      end
+      if (blocked)
+        ops[i].depend(1, park);
+      else
+        ops[i].ready_source(1);
+      ops[j].depend(k, ops[i]);
+      ops[j].ready_source(1 - k);
+
+      transfer = cycle + 6;
+      send_at(transfer, ops[0], ops[1], ops[2], ops[3], ops[4], ops[5]);
+      if (by_entry) begin
+        // the first entry of the queue frees four cycles after the writeback
+        lsu.free_writeback(block, transfer + hold - 4);
+        wait_cycle(transfer + 1);
+        for (int c = 0; c <= hold; c++) begin
+          free_seen[c] = model.free_entries(queue[j], 1'b0);
+          tick();
+        end
+      end
+      wait_dispatched(ops[j]);
+      if (ops[j].dispatch_cycle != transfer || (by_entry && (free_seen[hold - 1] != 0 || free_seen[0] != 0 || free_seen[hold] == 0)))
+        fail($sformatf("bench: held reader case %0d/%0d/%0d/%0d/%0d missed its cycle (transfer %0d, planned %0d)", i, j, k, hold, by_entry,
+                       ops[j].dispatch_cycle, transfer));
+      if (blocked) begin
+        ticks(16);
+        lsu.free_writeback(park, cycle + 1);
+      end
+      drain();
+      $display("held reader case slots %0d to %0d src%0d hold %0d by %s blocked %0d: transfer %0d, writer left %0d, reader left %0d",
+               i, j, k + 1, hold, by_entry ? "entry" : "order", blocked, transfer, ops[i].leave_cycle, ops[j].leave_cycle);
+    endtask
+
+    // Pins of invalid fields carry a marked tag that a younger slot, or a
+    // slot of the next group, reads as a ready source. Variants:
+    // 0, slot i has no destination and shows the tag on its destination pins;
+    // 1, the invalid source of slot j shows the destination of slot i;
+    // 2, empty slot i shows a valid destination with the tag, on the queue of slot j;
+    // 3 and 4, as 0 and 2, read by group N+1 in the next cycle.
+    // Every operation is ready, so each must leave exactly on time.
+    task idle_pin_case(int variant, int i, int j);
+      bench_op ops [6];
+      bench_op next [6];
+      bench_group g;
+      int x;
+      int k = (i + j) % 2;
+      int first;
+
+      x = rename.pick_settled_tag(cycle);
+      rename.reserved[x] = 1'b1;
+      shuffle_queues();
+      for (int s = 0; s < SLOTS; s++) begin
+        ops[s] = ready_op(order[s], "idle pins");
+        ops[s].slot = s;
+        next[s] = null;
+      end
+      if (variant == 0 || variant == 3) begin
+        ops[i].want_dst = 1'b0;
+        ops[i].idle_dst_pin = x;
+      end
+      if (variant == 0 || variant == 2) begin
+        ops[j].ready_source(k);
+        ops[j].forced_source[k] = x;
+      end
+      if (variant == 1) begin
+        ops[j].source_kind[k] = SOURCE_NONE;
+        ops[j].ready_source(1 - k);
+        ops[j].idle_source_copy[k] = ops[i];
+      end
+      send(ops[0], ops[1], ops[2], ops[3], ops[4], ops[5]);
+      if (variant == 2 || variant == 4) begin
+        bit [31:0] pins = 32'(rng.bits(32));
+        pins[2:0] = 3'(ops[j].queue);
+        pins[3] = 1'b1;
+        pins[15:8] = 8'(x);
+        g = rename.pending[rename.pending.size() - 1];
+        g.slot_op[i] = null;
+        g.idle_set[i] = 1'b1;
+        g.idle_pins[i] = pins;
+        ops[i] = null;
+      end
+      if (variant >= 3) begin
+        shuffle_queues();
+        for (int s = 0; s < SLOTS; s++) begin
+          next[s] = ready_op(order[s], "next group");
+          next[s].slot = s;
+        end
+        next[j].ready_source(k);
+        next[j].forced_source[k] = x;
+        send(next[0], next[1], next[2], next[3], next[4], next[5]);
+      end
+
+      expect_ready_group(ops, $sformatf("idle pin case %0d slots %0d and %0d", variant, i, j));
+      if (variant >= 3) begin
+        expect_ready_group(next, $sformatf("idle pin case %0d slots %0d and %0d, next group", variant, i, j));
+        first = i == 0 ? 1 : 0;
+        if (next[0].dispatch_cycle != ops[first].dispatch_cycle + 1)
+          fail($sformatf("bench: idle pin case %0d missed its cycle (transfers %0d and %0d)", variant, ops[first].dispatch_cycle, next[0].dispatch_cycle));
+      end
+      drain();
+      rename.reserved[x] = 1'b0;
+    endtask
+
+    // One group with queue[s] for each slot. Ready groups go to idle queues
+    // and are timed exactly. Other groups take sources from older slots and
+    // from the group before, which they follow without a gap.
+    bench_op last_layout [6];
+
+    task queue_layout_group(int queue [6], bit ready_only);
+      bench_op ops [6];
+      for (int s = 0; s < SLOTS; s++) begin
+        ops[s] = op_on(queue[s], 1'b1, ready_only ? "ready layout" : "layout");
+        ops[s].slot = s;
+        ops[s].fallback_ready = 1'b1;
+        if (ready_only || s == 0 || rng.chance(40))
+          ops[s].ready_source(0);
+        else
+          ops[s].depend(0, ops[rng.below(s)]);
+        if (ready_only || rng.chance(30))
+          ops[s].ready_source(1);
+        else if (last_layout[0] != null)
+          ops[s].depend(1, last_layout[rng.below(SLOTS)]);
+      end
+      send(ops[0], ops[1], ops[2], ops[3], ops[4], ops[5]);
+      if (ready_only) begin
+        expect_ready_group(ops, "queue layout");
+        drain();
+      end
+      else
+        last_layout = ops;
+    endtask
+
+    // Groups that name one queue two, three and six times, and groups on six
+    // distinct queues, first alone and timed, then back to back
+    task queue_layout_groups();
+      int queue [6];
+      foreach (last_layout[s])
+        last_layout[s] = null;
+      for (int pass = 0; pass < 2; pass++) begin
+        bit ready_only = pass == 0;
+        for (int q = 0; q < QUEUES; q++) begin
+          foreach (queue[s])
+            queue[s] = q;
+          queue_layout_group(queue, ready_only);
+        end
+        for (int a = 0; a < SLOTS - 1; a++)
+          for (int b = a + 1; b < SLOTS; b++) begin
+            shuffle_queues();
+            foreach (queue[s])
+              queue[s] = order[s];
+            queue[b] = queue[a];
+            queue_layout_group(queue, ready_only);
+          end
+        for (int a = 0; a < SLOTS - 2; a++)
+          for (int b = a + 1; b < SLOTS - 1; b++)
+            for (int c = b + 1; c < SLOTS; c++) begin
+              shuffle_queues();
+              foreach (queue[s])
+                queue[s] = order[s];
+              queue[b] = queue[a];
+              queue[c] = queue[a];
+              queue_layout_group(queue, ready_only);
+            end
+        for (int r = 0; r < QUEUES; r++) begin
+          foreach (queue[s])
+            queue[s] = (s + r) % QUEUES;
+          queue_layout_group(queue, ready_only);
+          shuffle_queues();
+          foreach (queue[s])
+            queue[s] = order[s];
+          queue_layout_group(queue, ready_only);
+        end
+        drain();
+      end
+    endtask
+
+    // A group of producers transfers at the end of cycle "transfer", and
+    // rst_n is low from cycle transfer + 1 + low_offset, the head cycle (D1)
+    // for offset 0. Over one queue the group is steered in six cycles, so
+    // the first reset edge meets it in steering. The first group that the
+    // end of the reset lets in reads every tag of the producers and must
+    // find them marked.
+    task reset_after_steer_case(bit one_queue, int low_offset);
+      bench_op producers [6];
+      bench_op readers [6];
+      int transfer;
+      int high;
+      shuffle_queues();
+      for (int s = 0; s < SLOTS; s++) begin
+        producers[s] = op_on(one_queue ? order[0] : order[s], 1'b1, "steered before reset");
+        producers[s].slot = s;
+        producers[s].ready_source(0);
+        if (s > 0 && rng.chance(40))
+          producers[s].depend(1, producers[rng.below(s)]);
+      end
+      transfer = cycle + 4;
+      send_at(transfer, producers[0], producers[1], producers[2], producers[3], producers[4], producers[5]);
+      wait_cycle(transfer + 1 + low_offset);
+      rst_level = 1'b0;
+      ticks(40);
+      if (producers[0].dispatch_cycle != transfer)
+        fail($sformatf("bench: reset after steer case %0d/%0d missed its cycle (transfer %0d, planned %0d)", one_queue, low_offset,
+                       producers[0].dispatch_cycle, transfer));
+      for (int s = 0; s < SLOTS; s++)
+        rename.reserved[producers[s].dst_tag] = 1'b1;
+
+      // readers wait at the port through the end of the reset
+      shuffle_queues();
+      for (int j = 0; j < SLOTS; j++) begin
+        readers[j] = op_on(order[j], 1'b1, "first after reset");
+        readers[j].slot = j;
+        readers[j].ready_source(0);
+        readers[j].ready_source(1);
+        readers[j].forced_source[0] = producers[j].dst_tag;
+        readers[j].forced_source[1] = producers[(j + 1 + rng.below(SLOTS - 1)) % SLOTS].dst_tag;
+      end
+      send(readers[0], readers[1], readers[2], readers[3], readers[4], readers[5]);
+      ticks(128 - 40);
+      rst_level = 1'b1;
+      high = cycle;
+      expect_ready_group(readers, "reset after steer");
+      if (readers[0].dispatch_cycle != high + 5)
+        fail($sformatf("bench: reset after steer case %0d/%0d: first transfer after reset at edge %0d, expected %0d", one_queue, low_offset,
+                       readers[0].dispatch_cycle + 1, high + 6));
+      $display("reset after steer case one queue %0d low from cycle %0d: transfer %0d, high from %0d, readers left %0d..%0d", one_queue,
+               transfer + 1 + low_offset, transfer, high, readers[0].leave_cycle, readers[5].leave_cycle);
+      drain();
+      foreach (producers[s])
+        rename.reserved[producers[s].dst_tag] = 1'b0;
+    endtask
+
+    task run_group_cases();
+      power_on();
+      queue_layout_groups();
+
+      // consecutive groups, every slot pair and both sources
+      for (int shift = 0; shift < SLOTS; shift++)
+        for (int k = 0; k < 2; k++) begin
+          consecutive_group_case(shift, k, 0, 0, 1'b1);
+          consecutive_group_case(shift, k, 1 + k, (shift + 1 + rng.below(5)) % SLOTS, 1'b0);
+          consecutive_group_case(shift, k, 0, 0, 1'b0, 1 + (shift + k) % 2);
+        end
+      for (int shift = 0; shift < SLOTS; shift++)
+        consecutive_group_case(shift, shift % 2, 2, (shift + 3) % SLOTS, 1'b1, shift % 3);
+
+      // held readers, every slot pair and both sources
+      for (int i = 0; i < SLOTS - 1; i++)
+        for (int j = i + 1; j < SLOTS; j++)
+          for (int k = 0; k < 2; k++) begin
+            held_reader_case(i, j, k, 1, 1'b0, (i + j + k) % 3 != 0);
+            if (j >= i + 2)
+              held_reader_case(i, j, k, 2, 1'b0, (i + j + k) % 3 != 1);
+            held_reader_case(i, j, k, 1, 1'b1, (i + j + k) % 3 != 2);
+            held_reader_case(i, j, k, 2, 1'b1, (i + j + k) % 3 != 0);
+          end
+
+      // invalid fields
+      for (int variant = 0; variant < 5; variant++)
+        for (int i = 0; i < SLOTS - 1; i++)
+          idle_pin_case(variant, i, rng.between(i + 1, SLOTS - 1));
+
+      // reset right after steering
+      for (int low_offset = -2; low_offset <= 2; low_offset++)
+        reset_after_steer_case(1'b0, low_offset);
+      for (int low_offset = -2; low_offset <= 3; low_offset++)
+        reset_after_steer_case(1'b1, low_offset);
+
+      read_counters();
+      drain();
+      ports.final_check();
+    endtask
+
     task run();
       @(negedge bench.clk);
       $display("capua_iq_tb: test %s", test_name);
       cycle_limit = 9000;
       if (test_name == "random_a" || test_name == "random_b")
         cycle_limit = 12000;
-      if (test_name == "dispatch_cases")
+      if (test_name == "dispatch_cases" || test_name == "group_cases")
         cycle_limit = 30000;
       case (test_name)
         "workload": run_workload();
@@ -1646,6 +2071,7 @@ package iq_bench_tests_pkg;
         "random_b": run_random(6000, 1'b1);
         "wakeup_cases": run_wakeup_cases();
         "dispatch_cases": run_dispatch_cases();
+        "group_cases": run_group_cases();
         "writeback_cases": run_writeback_cases();
         "tag_reuse": run_tag_reuse();
         "axi_reset": run_axi_reset();
