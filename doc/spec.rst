@@ -759,9 +759,9 @@ Hold is checked at the fast corner with 8 ps uncertainty in both modes.
 Scan and clock gating
 =====================
 
-Every flop is in one of 16 scan chains, balanced to within one flop. The 10,244
-flops of the design at 12 entries, write stages included, give four chains of
-641 and twelve of 640.
+Every flop is in one of 16 scan chains, balanced to within one flop. The 10,454
+flops of the design at 12 entries, with the write stages, the slot comparisons
+and the clear register, give six chains of 654 and ten of 653.
 After the floorplan every flop becomes the kit's SDFH of the same drive, which
 has only an inverted output, so each stage of a chain inverts the shifted data.
 After global placement the chains are stitched by location, in a serpentine
