@@ -107,6 +107,19 @@ second column.
      - not read
      - trunk_floorplan_trial.rst
 
+   * - dispatch-split-trial
+     - 1e3d9bf with the centre predictor pair split and the register file leaf buffers
+     - global route (5_1_grt), stopped before detailed routing
+     - 12
+     - 80,690 after synthesis, 96,568 after global-route repair
+     - -454.7 on global-route parasitics (placement repair -29.1, after the tree -78.9)
+     - -137.8 on global-route parasitics
+     - -140.4 on global-route parasitics (after the tree -32.0)
+     - 0
+     - not detail-routed
+     - not read
+     - dispatch_split_trial.rst
+
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the first full
 pass, against which the command's ``record`` check compares later runs.
