@@ -3,7 +3,7 @@ set -euo pipefail
 
 # TOOLS FROM THE MACHINE IMAGE
 missing=0
-for tool in signoff verilator yosys openroad iverilog python3 make; do
+for tool in signoff verilator yosys yosys-abc sby openroad iverilog python3 make; do
   if ! command -v "$tool" >/dev/null; then
     echo "install: $tool is not on PATH"
     missing=1
@@ -13,6 +13,7 @@ done
 # DEBIAN PACKAGES
 packages=""
 command -v tclsh >/dev/null || packages="$packages tcl"
+command -v z3 >/dev/null || packages="$packages z3"
 command -v rst2html >/dev/null || python3 -c "import docutils" 2>/dev/null || packages="$packages python3-docutils"
 if [ -n "$packages" ]; then
   apt-get update

@@ -126,6 +126,7 @@ rtl/        SystemVerilog, one module per file (iq_pkg first)
 models/     behavioural models of the two register-file macros, with write mask
 tb/         self-checking testbench and the cycle-level reference model
 protocol/   Murphi models of the replay protocol and the scheduler pipeline
+formal/     proof of the split read of the event counters
 sdc/        constraints for the modes func and shift
 flow/       OpenROAD-flow-scripts configuration and Tcl hooks
 scripts/    CI, flow gate, floorplan and layout checks, scan and four-state simulations, views
@@ -143,7 +144,8 @@ sign-off command; only SIGNOFF PASS is signed off), Verilator 5, Yosys with
 platform, KLayout's Python module (`$PYTHON_EXE`) for the layout picture, and
 `rumur` from Debian for `make model`. `scripts/install.sh` checks them and
 installs the Debian packages it can. The four-state simulation needs Icarus
-Verilog (`iverilog`).
+Verilog (`iverilog`), and the proof of the split counter read needs
+SymbiYosys (`sby`) with its ABC engine and `z3`.
 
 ## Use
 
@@ -152,7 +154,8 @@ Test command (what CI runs):
     make ci
 
 It runs `signoff run signoff/capua_iq.toml --only
-lock,design,bench,coverage,mutants`, the four-state simulation, the flow
+lock,design,bench,coverage,mutants`, the four-state simulation, the proof of
+the split counter read of review case DR-10 (`scripts/formal.sh`), the flow
 through global placement, the flow gate (unconstrained endpoints, names that
 match nothing, macros, supplies), `signoff run --early` on the placed database
 and the floorplan check (outline, pins, macros, padding, scan chains), and
@@ -165,15 +168,20 @@ Sign-off (hours, outside CI):
 It builds the flow from a clean checkout to GDS, writes the hand-off views
 into `build/views/` (GDS, LEF abstract with the reserved tracks open, Liberty
 at SS and FF, netlist, SPEF per corner, SDC per mode), and runs
-`scripts/signoff.sh`: the sign-off command in full, then the project's own
+`scripts/signoff.sh`: the register file views for power
+(`scripts/macro_libs.sh`, the kit's Liberty without its clock pin energy, so
+that the power and IR checks count the 1.2 mW and 0.6 mW per macro that the
+requirements assume), the sign-off command in full, then the project's own
 checks. Those are the scan shift simulation through every chain of the final
 netlist (`scripts/scan_shift_sim.sh`), the layout report on the three layout
 rules, outline, pin sides, macro orientation, SLVT share, skew and insertion
 delay (`scripts/check_layout.tcl`), the four-state simulation in Icarus
-(`scripts/xcheck_sim.sh`) and the simulation at 12 and 24 entries of review
-case DR-9 (`scripts/entries_sim.sh`). Each was seen to fail on a bad input.
+(`scripts/xcheck_sim.sh`), the simulation at 12 and 24 entries of review
+case DR-9 (`scripts/entries_sim.sh`) and the DR-10 proof. Each was seen to
+fail on a bad input.
 
 Other targets: `make lint`, `make bench`, `make coverage`, `make
-four-state`, `make entries`, `make model` (Murphi, outside CI), `make synth`,
+four-state`, `make entries`, `make formal`, `make model` (Murphi, outside CI),
+`make macro-libs`, `make synth`,
 `make floorplan`, `make global-place`, `make place`, `make cts`, `make route`,
 `make finish`, `make views`, `make check-layout`, `make picture`. `build/` holds every result and may be a link to a cache folder.
