@@ -41,7 +41,7 @@ formal:
 synth floorplan place cts route finish global-place place-repair:
 	$(MAKE) -f flow/Makefile.flow BUILD=$(FLOW_BUILD) $@
 
-early: global-place
+early: global-place macro-libs
 	signoff run $(CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
 
 check-floorplan: global-place

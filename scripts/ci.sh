@@ -22,6 +22,10 @@ step() {
   fi
 }
 
+# REGISTER FILE VIEWS
+# Sign-off reads the register files through run-time copies of their Liberty (signoff/capua_iq.toml).
+step macro_libs bash scripts/macro_libs.sh "$BUILD/macro_libs"
+
 # FUNCTION
 step function signoff run $CONFIG -j "$NUM_CORES" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci_function"
 step four_state bash scripts/xcheck_sim.sh --out "$BUILD/xcheck"
