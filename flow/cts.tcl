@@ -118,6 +118,29 @@ report_clock_latency
 # iteration bounds are meant to end a stalled pass, but in the first full pass neither acted: setup
 # ended by itself at -55.6 ps and hold ran to 6,902 buffers, stalled at -65.6 ps on a scan input.
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 600 -verbose
+
+# SCAN INPUT HOLD
+# Hold repair stalls on scan inputs, and left over a thousand of them failing in the trials. The
+# scan input is the only load of its net that needs the delay, so buffers go in front of it alone,
+# ahead of the general repair.
+set hold_target [expr {double($::env(HOLD_SLACK_MARGIN))}]
+set scan_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set inserted 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $hold_target] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "SI"} continue
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_hold_$scan_buffers \
+      -net_name scan_hold_$scan_buffers
+    incr scan_buffers
+    incr inserted
+  }
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+}
+puts "Scan input hold: $scan_buffers buffers"
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000 -verbose
 source $::env(FLOW_DIR)/padding.tcl
 detailed_placement
