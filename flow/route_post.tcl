@@ -1,3 +1,59 @@
+# LATE CLOCK LEAVES
+# The tree is built on placement estimates. On the global routes some leaf buffers come out well
+# behind the rest, most of them behind the dispatch group clock gates, whose trees span half the
+# die. A leaf buffer whose registers arrive more than a buffer stage after the mean of the clock is
+# fed from one level higher up the tree, in at most two rounds, and its input net is routed again.
+source $::env(FLOW_DIR)/clock_arrivals.tcl
+set block [ord::get_db_block]
+set leaf_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master] || [string match DLL* $master]} {
+      lappend pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $pins]} { lappend leaf_buffers [list [$driver getInst] $pins] }
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set arrivals [dict get [::clock_arrivals clk] slow]
+  set total 0.0
+  dict for {pin seconds} $arrivals { set total [expr {$total + $seconds}] }
+  set mean [expr {$total / [dict size $arrivals] * 1e12}]
+  set moved 0
+  global_route -start_incremental
+  foreach entry $leaf_buffers {
+    lassign $entry buffer pins
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      if {[dict exists $arrivals $pin]} {
+        set sum [expr {$sum + [dict get $arrivals $pin] * 1e12}]
+        incr count
+      }
+    }
+    if {$count == 0 || $sum / $count - $mean < 30.0} continue
+    set input [$buffer findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    puts [format "Late leaf %s: %d registers %.1f ps after the mean, fed from %s" [$buffer getName] \
+      $count [expr {$sum / $count - $mean}] [$parent getName]]
+    incr moved
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {$moved == 0} break
+}
+
 # DESIGN REPAIR ON ROUTED PARASITICS
 # Slew and capacitance are repaired on the global routes, and only the nets that this changes are
 # routed again. Timing repair is left to the ECO on the routed database.
