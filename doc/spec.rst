@@ -764,7 +764,11 @@ own beside its pins, a copy of the nearest leaf buffer fed from the same net.
 Hung on that leaf net instead, the pins and their wire made it the slowest leaf
 of the tree, so the port registers on it were the latest of the block and the
 predictor read address missed hold by about 65 ps at FF. Buffers at the root of
-``aclk`` bring its mean arrival to that of ``clk``.
+``aclk`` bring its mean arrival to that of ``clk``. The tree is built on
+placement estimates, so after global routing each leaf buffer whose registers
+arrive more than 30 ps after the mean of the clock is fed from one level higher
+up the tree. Scan inputs that miss hold after the tree get buffers of their
+own, because the flop that drives them often drives a critical path too.
 
 Scan and clock gating
 =====================
