@@ -254,12 +254,13 @@ file.
 Status
 ======
 
-The block is not signed off. The views were written by ``make views`` from the
-routed database of the first full pass (RTL before the write stage), and the
-figures below come from the sign-off run on that database. Misses stand in
-``signoff/pending`` with their figures. The RTL now holds the write stage, so
-the next routed pass will change the netlist, the timing models and the
-latency at the ports (six edges from dispatch to issue).
+The block is not signed off. The views were written by ``make signoff`` from
+the routed database of the second full pass (commit 134eef9, RTL with the
+write stage, six edges from dispatch to issue), and the figures below come from
+the sign-off run on that database. Misses stand in ``signoff/pending`` with
+their figures. The RTL now also holds the dispatch split, which leaves the
+ports and their cycles unchanged, so the next routed pass changes the netlist
+and the timing models but not the latency at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -270,27 +271,28 @@ latency at the ports (six edges from dispatch to issue).
    * - block outline (um)
      - die 215.136 x 136.080, core 210.816 x 131.760 (frozen)
    * - cells in the routed design
-     - 94,788, of which 16.3% SLVT
+     - 94,078, of which 11.6% SLVT
    * - setup WNS and TNS, ``func`` at SS, extracted parasitics
-     - -370.7 ps, -389.1 ns
+     - -525.1 ps, -268.9 ns
    * - hold WNS, ``func`` at FF
-     - -70.2 ps, on scan inputs and dispatch registers
+     - -81.9 ps, on scan inputs of the dispatch buffer
    * - setup WNS, ``shift`` at SS
-     - +4,787.9 ps
+     - +4,787.3 ps
    * - mean ``clk`` arrival at the registers, SS, TT and FF
-     - 424.5 ps, 317.9 ps, 258.8 ps
+     - 427.7 ps, 320.5 ps, 260.9 ps
    * - scan flops and chain lengths
-     - 9,388 flops, 12 chains of 587 and 4 of 586, one lockup latch (10,244
-       flops with the write stage)
+     - 10,244 flops, 4 chains of 641 and 12 of 640, one lockup latch (10,454
+       flops with the dispatch split)
    * - reserved tracks checked in the abstract (M6, M7)
-     - 515 and 823 tracks in the core, none blocked; 81 wire shapes on
-       reserved tracks in the die margins of this pass
+     - 515 and 823 tracks in the core, none blocked; no wire shape on a
+       reserved track in the routed design
    * - power of the workload at TT (gate-level activity)
-     - 111.6 mW, of which 77.9 mW in the register files (their Liberty and the
-       assumed 1.2 and 0.6 mW per macro), 8.1 mW clock, 2.1 mW leakage
+     - 49.1 mW, of which 13.8 mW is counted at the register files (12 mW of
+       it the 1.2 and 0.6 mW per macro that the requirements assume), 8.8 mW
+       clock, 2.0 mW leakage
    * - static IR drop, ``VDD`` and ``VSS``
-     - 7.77% and 8.42%, worst at the payload register files
+     - 1.50% and 1.19%
    * - DRC, LVS and antenna
      - DRC and LVS pass; the kit has no antenna rules
    * - sign-off verdict
-     - SIGNOFF FAIL (ir, clocks, electrical; slack open)
+     - SIGNOFF FAIL (slack, clocks, electrical open)

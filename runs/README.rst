@@ -94,6 +94,18 @@ second column.
      - not read
      - write_stage_trial.rst
 
+   * - second-full-pass
+     - 134eef9, clean clone, ``make signoff`` in one piece
+     - routed to GDS (0 router markers), views, full sign-off run, own checks
+     - 12
+     - 77,389 after synthesis (81,487 by sign-off), 94,078 in the routed design
+     - -525.1 at sign-off (global route not read, after the tree -72.6, placement -16.8)
+     - -268.9 at sign-off
+     - -81.9 at sign-off (after the tree -56.0)
+     - 0 with clock nets on M4 to M7
+     - 0 (sign-off drc on 62 of 308 windows, stock rules aside)
+     - 12,923 at sign-off
+     - second_full_pass.rst
    * - trunk-floorplan-trial
      - 134eef9 with the centre predictor pair split, trunk on M6 and M7 and the register file leaf buffers (RTL of 0c22d18)
      - global route (5_1_grt), stopped before detailed routing
@@ -121,5 +133,5 @@ second column.
      - dispatch_split_trial.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
-and holds the main figures of the last full sign-off run, here the first full
+and holds the main figures of the last full sign-off run, here the second full
 pass, against which the command's ``record`` check compares later runs.

@@ -15,15 +15,23 @@ sit behind an AXI4-Lite slave on a clock of half the core frequency.
 
 The design is **not signed off**. The RTL is frozen (section Open points of the
 specification), and the outline with it: a core of 210.816 x 131.760 um in a
-die of 215.136 x 136.080 um. The first full pass took the block through scan,
-the clock tree and detailed routing to GDS, and the sign-off command ran on it
-in full. Its misses are below, in `runs/first_full_pass.rst` and in
-`signoff/pending`. Under the freeze, that run's report gave the reason for one
-RTL change since: a write stage (D2) between steering and the entry write,
-which takes the spare cycle of the plan. The write stage has passed the bench,
-coverage, mutants, the four-state simulation and the Murphi models, and two
-trials of the flow to global routing (`runs/write_stage_trial.rst`), but no
-routed pass yet.
+die of 215.136 x 136.080 um. `make signoff` has run end to end from a clean
+clone (second full pass, commit 134eef9, 217 minutes): synthesis, scan, the
+clock tree, routing with zero router markers, GDS, the hand-off views, the
+sign-off command in full and the own checks. 24 sign-off checks pass. Setup,
+hold, the clock checks and slew miss, and the clock trunk and the clock skew
+and insertion bars of the layout check miss. Every miss stands in
+`signoff/pending` with its figure and in `runs/second_full_pass.rst`.
+
+Under the freeze, the run reports gave the reasons for two RTL changes: a
+write stage (D2) between steering and the entry write, which takes the spare
+cycle of the plan and is in the second pass, and the dispatch split (slot
+comparisons in D0 and a clear register for the scoreboard), which came after
+it. The dispatch split and four flow changes (a leaf buffer for each register
+file, buffers in front of scan inputs that miss hold, late clock leaves fed
+from higher up after global routing, register file views for power) have been
+judged at the tree or at global routing only, and no routed pass has them yet
+(`runs/dispatch_split_trial.rst`).
 
 Capua-IQ is one flat level with no hardened block inside it, so the flat
 timing of the sign-off command is the sign-off timing, and no separate flat
@@ -31,72 +39,72 @@ run across a hierarchy is needed.
 
 ## Targets and results
 
-Function figures are from `signoff run --only lock,design,bench,coverage,mutants`
-on the RTL with the write stage (commit 0c22d18, build/signoff/function; bench
-and mutants again after the bench cases of b6e336f). Layout figures are from
-the first full pass, RTL of d205c9f with the scoreboard edit of 4c51cea,
-routed by the flow of 5cb64eb, and from the full sign-off run on it
-(`signoff run signoff/capua_iq.toml`, build/signoff/capua_iq, structure and
-crossings again in build/signoff/pass1_struct after the configuration fix of
-ffcd130).
+Function figures are from the sign-off run of the second full pass on commit
+134eef9 (build/signoff/capua_iq), except where the row names the dispatch
+split (merge 5ee210c, helper runs under build/signoff of the branch, and CI).
+Layout figures are from the second full pass: a clean clone of 134eef9,
+`make signoff NUM_CORES=10 RECORD=1`, the sign-off command
+(`signoff run signoff/capua_iq.toml --record`) and the own checks of
+`scripts/signoff.sh`.
 
 | target (specification) | limit | result | run, commit |
 | --- | --- | --- | --- |
-| dispatches per cycle, sustained | at least 6 | 6.0 | bench `test=workload`, 0c22d18 and b6e336f |
-| confirmed issues per cycle, burst | at least 8 | 8.0 | same |
-| gap between dependent single-cycle issues | at most 1 cycle | 1 | same |
-| dispatch to issue, ready sources | at most 6 edges | 6 (5 before the write stage) | same |
-| bench runs on RTL | all pass | 9 of 9 | same |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | 0c22d18 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor: history valid reset) | b6e336f |
-| issue rate at `ENTRIES` 12 and 24 (review case DR-9) | 6 and 8 per cycle | 6.0 and 8.0 at both sizes | `make entries`, 0c22d18 |
-| four-state reset simulation | no unknown control output | passes, 1,105 cycles | `make four-state`, 0c22d18 |
-| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -370.7 ps, TNS -389.1 ns, 2,381 of 20,285 endpoints (extracted parasitics) | first-full-pass, sign-off run |
-| hold at FF, 8 ps uncertainty | no violation | WNS -70.2 ps, TNS -26.4 ns, 1,936 endpoints | same |
-| setup at TT and FF | no violation | WNS -66.1 ps (TT), -21.2 ps (FF), at `lsu_cancel` | same |
-| port register skew | 5% of the period (58.8 ps) | 73.6 ps at SS, 9 of 2,207 registers over | same |
-| clock pin slew | 60 ps | 238.9 ps at TT on 32 of 9,389 pins | same |
-| AXI clock `aclk` | 2352 ps, synchronous | mean arrival 421.3 ps against 424.5 ps for `clk` at SS; skew within `aclk` 9.4 ps | first-full-pass, sign-off run and `check_layout.tcl` |
-| scan | 16 chains balanced within one flop | 16 chains of 586 to 587, 9,388 flops, one lockup latch; shift simulation passes on the final netlist | first-full-pass, `scan_shift_sim.sh` |
-| cells | about 50,000 placed | 94,788 placed in the routed design (79,664 after synthesis, 71,914 logic cells) at `ENTRIES` = 12, the smallest legal size | first-full-pass, sign-off run |
-| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um, 1.60:1, 55.7% with taps and macros | first-full-pass, `check_layout.tcl` |
-| SLVT share | at most 28% of cells | 16.3% | same |
-| routing | no overflow before detailed routing, no marker after | global route 0 overflow (clock nets on M4 to M7); detailed route 0 markers; sign-off routing check passes | first-full-pass |
-| DRC and LVS | no class of error beyond a stock block's | pass (62 of 308 windows; 28,667 markers in 15 rules that stock blocks break too); LVS passes with the register files as black boxes | first-full-pass, sign-off run |
-| equivalence, RTL and netlists | equivalent | pass, with `scan_en` at 0 | same |
-| static IR drop | 3% per rail | 8.42% on VSS, 7.77% on VDD, worst at the payload register files; power 111.6 mW, of which 77.9 mW in the register files (their Liberty's clock pin energy plus the 12 mW the requirements assume) | first-full-pass, build/signoff/pass1_gates with the bench of 16b55ee |
-| layout rules: padding | no violation | 0 of 65,490 neighbour pairs too close | first-full-pass, `check_layout.tcl` |
-| layout rules: every fourth M6 and M7 track free | no violation | 81 shapes on reserved M6 tracks, all in the die margins (obstructions span the die from 5431214 on) | same |
-| layout rules: clock trunk on M6 and M7 | no violation | 2.5% of trunk wire on M6 and M7, 215 of 525 trunk nets off them | same |
-| skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` skew 116.4 ps, insertion up to 534.9 ps at SS | same |
-| gate-level simulation | every run on both netlists | 18 of 18 after the bench fix of 16b55ee (failed before on two bench faults) | first-full-pass, build/signoff/pass1_gates |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, clocks, electrical fail, slack open; gatesim and power pass after the bench fix, structure, crossings and routing after the configuration fix | first-full-pass, sign-off runs |
+| dispatches per cycle, sustained | at least 6 | 6.0 | second-full-pass, 134eef9; dispatch split 6.0 |
+| confirmed issues per cycle, burst | at least 8 | 8.0 | same; dispatch split 8.0 |
+| gap between dependent single-cycle issues | at most 1 cycle | 1 | same; dispatch split 1 |
+| dispatch to issue, ready sources | at most 6 edges | 6 | same; dispatch split 6 |
+| bench runs on RTL and both netlists | all pass | bench 13 of 13, gate-level 18 of 18; dispatch split 14 of 14 on RTL | second-full-pass; branch run for 1e3d9bf |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (752 and 202 with the dispatch split) | same |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor: history valid reset) | same |
+| counter read across a carry (review case DR-10) | high word as at the low-word read | proved on `iq_csr` (abc pdr and k-induction), fails on a copy without the latch | `make formal`, 063c69b |
+| issue rate at `ENTRIES` 12 and 24 (review case DR-9) | 6 and 8 per cycle | 6.0 and 8.0 at both sizes | second-full-pass, `entries_sim.sh` |
+| four-state reset simulation | no unknown control output | passes, 1,105 cycles | second-full-pass, `xcheck_sim.sh` |
+| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -525.1 ps, TNS -268.9 ns, 1,536 of 21,997 endpoints (extracted parasitics) | second-full-pass, sign-off run |
+| setup at TT and FF | no violation | -168.5 ps at TT (550 endpoints); +11.7 ps at FF | same |
+| hold, 8 ps uncertainty | no violation | -81.9 ps at FF, -75.9 ps at TT, -65.2 ps at SS, worst on scan inputs of the dispatch buffer | same |
+| port register skew | 5% of the period (58.8 ps) | 83.5 ps at SS, 62 of 2,192 registers over | same |
+| clock pin slew | 60 ps | 242.5 ps at TT on 30 of 10,245 pins | same |
+| slew and capacitance | Liberty limits | 555 pins over 320 ps at SS (worst 476.2 ps), 2 pins over 23.04 fF | same |
+| AXI clock `aclk` | 2352 ps, synchronous | mean arrival 419.4 ps against 427.7 ps for `clk` at SS; port skew 4.0 ps | same |
+| scan | 16 chains balanced within one flop | 16 chains of 640 and 641, 10,244 flops, one lockup latch; shift simulation passes on the final netlist | second-full-pass, `scan_shift_sim.sh` |
+| cells | about 50,000 placed | 94,078 placed (77,389 after synthesis, 73,418 logic cells by sign-off) at `ENTRIES` = 12, the smallest legal size | second-full-pass |
+| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um, 1.60:1, 56.0% with taps and macros | second-full-pass, `check_layout.tcl` |
+| SLVT share | at most 28% of cells | 11.6% | same |
+| routing | no overflow before detailed routing, no marker after | global route 0 overflow (clock nets on M4 to M7); detailed route 0 markers; sign-off routing check passes | second-full-pass |
+| DRC and LVS | no class of error beyond a stock block's | pass (258 rules on 62 of 308 windows; 28,153 markers in 15 rules that stock blocks break too); LVS passes with the register files as black boxes | second-full-pass, sign-off run |
+| equivalence, RTL and netlists | equivalent | pass | same |
+| static IR drop | 3% per rail | 1.19% on VSS, 1.50% on VDD at 49.1 mW (1.2 and 0.6 mW per macro as the requirements assume) | same |
+| layout rules: padding | no violation | 0 of 65,450 neighbour pairs too close | second-full-pass, `check_layout.tcl` |
+| layout rules: every fourth M6 and M7 track free | no violation | 0 shapes on 532 M6 and 841 M7 reserved tracks; the LEF abstract keeps all open | same |
+| layout rules: clock trunk on M6 and M7 | no violation | 4.2% of trunk wire on M6 and M7, 218 of 527 trunk nets off them | same |
+| skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` at SS: skew 134.3 ps, insertion up to 552.7 ps; at FF 114.3 ps and 358.0 ps | same |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; slack, clocks, electrical open; ir failed only on its stale pending row (removed) | second-full-pass, sign-off run |
 
 ## Open items
 
-- Setup at SS misses by 371 ps on the routed first pass. Most misses are the
-  D1 dispatch write (steering, readiness and the write into 16 entries). The
-  write stage takes the entry write out of D1, but in its second trial, with
-  the corrected flow constraints, the paths from the dispatch group registers
-  to the scoreboard clear and the write stage still missed by 410 to 450 ps at
-  global routing. About 150 ps of that is skew: the group registers sit behind
-  their clock gates and are clocked 151 ps late. D1 needs that skew removed and
-  a further split (`runs/write_stage_trial.rst`).
-- Hold at FF misses by 70 ps on scan inputs and dispatch registers. In the
-  first pass the flow held `scan_en` at 0 throughout (its constraints came
-  from a synthesis before `SCAN_SHIFT_TIMED` was set), so `scan_en` was never
-  buffered; that also gives the 9,977 slew misses under `electrical`.
-- Static IR drop is 8.4% against 3%, worst at the payload register files. Their
-  Liberty draws about 66 mW of clock pin power on top of the 12 mW that the
-  requirements assume for the 14 macros, so the figure overstates the
-  macros. With that power removed from a run-time copy of their Liberty, the
-  same run gives 1.63% on VSS and 1.15% on VDD at 47.5 mW; the configuration
-  does not use that copy yet.
-- The clock trunk rule is not held: clock nets route on M4 to M7, because with
-  M6 and M7 alone the global router overflowed over the predictor pair at the
-  north centre, where only M6 runs east-west. Clock pin slew, port register
-  skew and insertion delay miss too.
-- The design is about 95,000 cells at the smallest legal `ENTRIES` (12),
+- Setup at SS misses by 525 ps on the second pass, which has the write stage
+  but not the dispatch split. The worst paths run from the dispatch group
+  registers through the same-group compare and the steering chain into the
+  scoreboard clear. The dispatch split removes that class; at global routing
+  it left D1 into the write stage 363 ps short and the count of steered
+  operations into the event register 455 ps short, with 130 to 150 ps of it
+  clock skew between the dispatch registers and the write stages. The late leaf step took
+  45 leaves up a level there and moved setup to -440 ps and hold to -63 ps
+  on global-route parasitics. D1 still needs a further RTL split of the
+  steering chain.
+- Hold misses by 82 ps at FF, on scan inputs of the dispatch buffer. The clock
+  tree stage now buffers such scan inputs alone; at the tree of the dispatch
+  split trial that left 76 hold misses, none on a scan input.
+- Port register skew, clock pin slew, slew on 555 pins and the `clk` skew and
+  insertion bars miss. No repair runs after detailed routing yet; an ECO stage
+  on the routed database is still to be written.
+- The clock trunk rule is not held. With the trunk on M6 and M7 the global
+  router can finish once the centre predictor pair is split, but the trunk
+  nets in the predictor band are then routed around its congestion, and the
+  worst setup path fell to -1,020 ps (`runs/trunk_floorplan_trial.rst`). The
+  band's east-west demand, chiefly the predictor write port to all six copies,
+  has to come down first.
+- The design is about 94,000 cells at the smallest legal `ENTRIES` (12),
   above the 50,000 of the requirements.
 - One control mutant survives: the reset of the bus history valid bits, which
   no port shows, since every bus source is cleared at the first reset edge.
@@ -109,11 +117,6 @@ ffcd130).
   and M9 alone.
 - The outline is fixed, but the locked limits carry no outline entry; the
   frozen outline stands in `flow/config.mk` and the specification.
-- `make signoff` has not yet run end to end from a clean checkout in one
-  piece. The first pass ran its stages one by one on the same scripts, and its
-  routed database was written out of the router's process after detailed
-  routing, because the router's antenna checks spent 16 minutes a call on the
-  unbuffered scan enable net (`runs/first_full_pass.rst`).
 
 Run records are in `runs/`. Every figure that involves the register files
 rests on their typical-only Liberty with the derate of the specification, and
