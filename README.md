@@ -27,11 +27,10 @@ Under the freeze, the run reports gave the reasons for two RTL changes: a
 write stage (D2) between steering and the entry write, which takes the spare
 cycle of the plan and is in the second pass, and the dispatch split (slot
 comparisons in D0 and a clear register for the scoreboard), which came after
-it. The dispatch split and four flow changes (a leaf buffer for each register
+it. The dispatch split and three flow changes (a leaf buffer for each register
 file, buffers in front of scan inputs that miss hold, late clock leaves fed
-from higher up after global routing, register file views for power) have been
-judged at the tree or at global routing only, and no routed pass has them yet
-(`runs/dispatch_split_trial.rst`).
+from higher up after global routing) have been judged at the tree or at global
+routing only, and no routed pass has them yet (`runs/dispatch_split_trial.rst`).
 
 Capua-IQ is one flat level with no hardened block inside it, so the flat
 timing of the sign-off command is the sign-off timing, and no separate flat
@@ -41,7 +40,8 @@ run across a hierarchy is needed.
 
 Function figures are from the sign-off run of the second full pass on commit
 134eef9 (build/signoff/capua_iq), except where the row names the dispatch
-split (merge 5ee210c, helper runs under build/signoff of the branch, and CI).
+split (runs of lock, design, bench, coverage and mutants on its branch commit
+1e3d9bf, and CI on main).
 Layout figures are from the second full pass: a clean clone of 134eef9,
 `make signoff NUM_CORES=10 RECORD=1`, the sign-off command
 (`signoff run signoff/capua_iq.toml --record`) and the own checks of
