@@ -1,8 +1,19 @@
+# DESIGN REPAIR ON ROUTED PARASITICS
+# Slew and capacitance are repaired on the global routes, and only the nets that this changes are
+# routed again. Timing repair is left to the ECO on the routed database.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+
 # LATE CLOCK LEAVES
 # The tree is built on placement estimates. On the global routes some leaf buffers come out well
 # behind the rest, most of them behind the dispatch group clock gates, whose trees span half the
 # die. A leaf buffer whose registers arrive more than a buffer stage after the mean of the clock is
-# fed from one level higher up the tree, in at most two rounds, and its input net is routed again.
+# fed from one level higher up the tree, once, and its input net is routed again. This comes after
+# the slew repair, because repair_design stopped on the parasitics that the incremental route left.
 source $::env(FLOW_DIR)/clock_arrivals.tcl
 set block [ord::get_db_block]
 set leaf_buffers {}
@@ -21,45 +32,33 @@ foreach net [$block getNets] {
   if {[llength $pins]} { lappend leaf_buffers [list [$driver getInst] $pins] }
 }
 
-for {set round 0} {$round < 2} {incr round} {
-  set arrivals [dict get [::clock_arrivals clk] slow]
-  set total 0.0
-  dict for {pin seconds} $arrivals { set total [expr {$total + $seconds}] }
-  set mean [expr {$total / [dict size $arrivals] * 1e12}]
-  set moved 0
-  global_route -start_incremental
-  foreach entry $leaf_buffers {
-    lassign $entry buffer pins
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-      if {[dict exists $arrivals $pin]} {
-        set sum [expr {$sum + [dict get $arrivals $pin] * 1e12}]
-        incr count
-      }
-    }
-    if {$count == 0 || $sum / $count - $mean < 30.0} continue
-    set input [$buffer findITerm A]
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set parent [[[$driver getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $parent
-    puts [format "Late leaf %s: %d registers %.1f ps after the mean, fed from %s" [$buffer getName] \
-      $count [expr {$sum / $count - $mean}] [$parent getName]]
-    incr moved
-  }
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  if {$moved == 0} break
-}
-
-# DESIGN REPAIR ON ROUTED PARASITICS
-# Slew and capacitance are repaired on the global routes, and only the nets that this changes are
-# routed again. Timing repair is left to the ECO on the routed database.
-estimate_parasitics -global_routing
-repair_design_helper
+set arrivals [dict get [::clock_arrivals clk] slow]
+set total 0.0
+dict for {pin seconds} $arrivals { set total [expr {$total + $seconds}] }
+set mean [expr {$total / [dict size $arrivals] * 1e12}]
+set moved 0
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+foreach entry $leaf_buffers {
+  lassign $entry buffer pins
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    if {[dict exists $arrivals $pin]} {
+      set sum [expr {$sum + [dict get $arrivals $pin] * 1e12}]
+      incr count
+    }
+  }
+  if {$count == 0 || $sum / $count - $mean < 30.0} continue
+  set input [$buffer findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $parent
+  puts [format "Late leaf %s: %d registers %.1f ps after the mean, fed from %s" [$buffer getName] \
+    $count [expr {$sum / $count - $mean}] [$parent getName]]
+  incr moved
+}
+global_route -end_incremental
 estimate_parasitics -global_routing
+puts "Late clock leaves: $moved fed from one level higher"

@@ -132,6 +132,19 @@ second column.
      - not read
      - dispatch_split_trial.rst
 
+   * - flow-changes-trial
+     - 73e1a2f with the late leaf step after the slew repair (RTL of 5ee210c)
+     - global route (5_1_grt), stopped before detailed routing
+     - 12
+     - 100,678 after global-route repair
+     - -363.1 on global-route parasitics (placement repair -22.7, after the tree -79.8)
+     - -68.1 on global-route parasitics
+     - -101.4 on global-route parasitics (after the tree -27.2)
+     - 0
+     - not detail-routed
+     - not read
+     - flow_changes_trial.rst
+
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the second full
 pass, against which the command's ``record`` check compares later runs.
