@@ -90,11 +90,14 @@ Layout figures are from the second full pass: a clean clone of 134eef9,
   operations into the event register 455 ps short, with 130 to 150 ps of it
   clock skew between the dispatch registers and the write stages. The late leaf step took
   45 leaves up a level there and moved setup to -440 ps and hold to -63 ps
-  on global-route parasitics. D1 still needs a further RTL split of the
-  steering chain.
+  on global-route parasitics. The main line with all of these reached
+  -363.1 ps (TNS -68.1 ns) at global routing (`runs/flow_changes_trial.rst`).
+  D1 still needs a further RTL split of the steering chain.
 - Hold misses by 82 ps at FF, on scan inputs of the dispatch buffer. The clock
   tree stage now buffers such scan inputs alone; at the tree of the dispatch
-  split trial that left 76 hold misses, none on a scan input.
+  split trial that left 76 hold misses, none on a scan input. On the main line
+  at global routing hold misses by 101 ps, mostly from the inputs into the
+  dispatch group registers, which the tree still clocks late there.
 - Port register skew, clock pin slew, slew on 555 pins and the `clk` skew and
   insertion bars miss. No repair runs after detailed routing yet; an ECO stage
   on the routed database is still to be written.
