@@ -55,6 +55,16 @@ start at the head multiplexer and run through readiness and the steering
 chain. The hold misses are at the register file inputs (the predictor write
 port, -140.4 ps) and on scan inputs into the dispatch buffer.
 
+Tree on the M5 wire model
+-------------------------
+
+The tree of this trial was built again from the same placement with the clock
+wire estimated on M5 (``set_wire_rc -clock -layer M5``) instead of M6, since
+clock nets route on M4 to M7, and taken to global routing the same way. It did
+not help D1: setup -440.5 ps (TNS -100.6 ns), D1 into the write stage -440.4
+ps, hold -197.2 ps at FF, and the latest dispatch group register clocked at
+703.9 ps against a mean of 514.4 ps. The flow keeps the M6 model.
+
 Conclusions
 -----------
 
