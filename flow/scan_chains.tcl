@@ -88,6 +88,23 @@ proc ::scan_stitch {order chain_count} {
 
     set previous_net [::scan_chain_head $chain]
     set previous ""
+
+    # Scan inputs had no load when the ports were buffered, so each gets its port buffer here,
+    # at the pin.
+    if {[llength [$previous_net getBTerms]] > 0} {
+      set port [lindex [$previous_net getBTerms] 0]
+      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+      set pin_box [$port getBBox]
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+      set port_net $previous_net
+      set previous_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $previous_net }
+      }
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $previous_net
+    }
     foreach inst $members {
       if {$previous ne ""} {
         set launch_clock [[$previous findITerm CLK] getNet]
