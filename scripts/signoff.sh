@@ -42,8 +42,9 @@ step layout_rules make --no-print-directory check-layout BUILD="$BUILD"
 step four_state bash scripts/xcheck_sim.sh --out "$BUILD/xcheck"
 step formal env BUILD="$BUILD" bash scripts/formal.sh
 step entries bash scripts/entries_sim.sh --out "$BUILD/entries"
-# Here rather than in make views, so that a view that reads back wrong is listed with the other misses
-step views_check make --no-print-directory views-check BUILD="$BUILD"
+# Here rather than in make views, so that a view that reads back wrong is listed with the other misses.
+# Both corners run even when the first one fails.
+step views_check make --no-print-directory -k views-check BUILD="$BUILD"
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
