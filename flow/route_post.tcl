@@ -14,6 +14,8 @@ estimate_parasitics -global_routing
 # What is left goes to the ECO stage on the routed database.
 # The resizer routes the nets that it changes itself, so the incremental route is opened only for
 # the legalisation afterwards.
+source $::env(FLOW_DIR)/useful_skew.tcl
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 1000 -verbose
 source $::env(FLOW_DIR)/scan_hold.tcl
