@@ -504,3 +504,25 @@ and coverage again. C-5 onwards changed the flow and the hand-off views.
      - ``runs/closure_grt_trials.rst`` (hold -1.2 to +1.2 ps on the tree of
        trial ``k``), the next full pass
 
+   * - C-13
+     - Setup repair on the global routes stopped at -69.1 ps on D1 into
+       ``stage_wake`` after more than 300 iterations, with the load cancel
+       into the entry ready bits at -61.9 ps. Those registers capture late
+       paths but launch paths with 250 to 700 ps of slack, while their clock
+       arrives near or before the mean.
+     - serious
+     - a later clock, one to three buffers between leaf and clock pin, for
+       each register that misses setup as a capture point and has launch
+       slack, capped at the mean arrival plus the port window less 10 ps;
+       the D1 split stays open if the routed figure still misses
+     - ``runs/useful_skew_trial.rst`` (-70.8 to -33.1 ps at global
+       routing), the fourth full pass
+   * - C-14
+     - The scan inputs had no load when global placement buffered the ports,
+       so the chains started at the pin, and on the third pass
+       ``scan_in[5]`` and ``scan_in[8]`` reached a scan flop with no port
+       buffer.
+     - minor
+     - the stitch puts a buffer at the pin of every chain head
+     - stitch on the third pass's global placement (16 buffers), the fourth
+       full pass

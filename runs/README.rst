@@ -326,6 +326,19 @@ second column.
      - not read
      - closure_grt_trials.rst
 
+   * - closure-grt-us
+     - 6128d95 (useful skew ahead of setup repair), tree database of si
+     - global route (5_1_grt)
+     - 12
+     - 232 skew buffers, 1,312 hold buffers
+     - -161.2 at global routing, -33.1 after repair
+     - -3.8 after repair
+     - +0.3 after repair (4 scan input buffers)
+     - 0
+     - not routed
+     - not read
+     - useful_skew_trial.rst
+
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the third full
 pass, against which the command's ``record`` check compares later runs.
