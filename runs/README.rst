@@ -326,6 +326,18 @@ second column.
      - not read
      - closure_grt_trials.rst
 
+   * - closure-cts-bl
+     - 3950cd2 with -balance_levels for the tree builder, from the third pass's placement
+     - clock tree (4_1_cts), stopped
+     - 12
+     - same tree as k
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not read
+     - closure_grt_trials.rst
    * - closure-grt-us
      - 6128d95 (useful skew ahead of setup repair), tree database of si
      - global route (5_1_grt)

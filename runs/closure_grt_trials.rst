@@ -247,6 +247,18 @@ of 16 the repair inserted 2,766 buffers on 1,481 nets, with 24 it inserted
 left by the improver (DPL-0033). Neither reached the tree, so the limit was
 not judged and not kept.
 
+Levels across the clock gates
+-----------------------------
+
+The gated dispatch registers are the latest of the tree (465.5 ps at SS on
+the global routes of ``k``) and the entry registers the earliest (355.5 ps).
+Trial ``bl`` built the tree of ``k`` again from the third pass's placement with
+``-balance_levels`` added to the tree builder's arguments. The builder
+answered ``[WARNING CTS-0132] -balance_levels is obsolete.`` and built the
+same tree: every tree message and the skew report after the tree (clk 177.0
+to 411.6 ps on placement parasitics) matched ``k`` exactly. The trial was
+stopped after the tree and nothing was kept.
+
 Not run
 -------
 
