@@ -502,7 +502,11 @@ and coverage again. C-5 onwards changed the flow and the hand-off views.
        buffer goes straight in front of each scan input that still misses
        hold, in rounds; a scan input has a setup check only in the shift mode
      - ``runs/closure_grt_trials.rst`` (hold -1.2 to +1.2 ps on the tree of
-       trial ``k``), the next full pass
+       trial ``k``); on the fourth pass the same stall left two dispatch
+       link data inputs behind the dispatch ports at -31.4 ps, and the step
+       now also buffers data inputs with over 60 ps of setup slack
+       (``runs/fourth_full_pass.rst``, +0.8 ps with 6 buffers on that
+       pass's global routes)
 
    * - C-13
      - Setup repair on the global routes stopped at -69.1 ps on D1 into

@@ -18,8 +18,8 @@ source $::env(FLOW_DIR)/useful_skew.tcl
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 1000 -verbose
-source $::env(FLOW_DIR)/scan_hold.tcl
-::repair_scan_input_hold
+source $::env(FLOW_DIR)/hold_pins.tcl
+::repair_hold_at_pins
 global_route -start_incremental
 source $::env(FLOW_DIR)/padding.tcl
 detailed_placement

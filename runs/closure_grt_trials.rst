@@ -231,7 +231,7 @@ Repair weighs a hold buffer against the setup slack of the whole driving net,
 and the chain predecessor of each of those inputs also drives failing setup
 paths. Trial ``si`` routed the tree database of ``k`` again with three threads
 and, after hold repair, put a BUFx2 in front of every scan input still under
-hold, in rounds (``flow/scan_hold.tcl``)::
+hold, in rounds (``flow/scan_hold.tcl``, now ``flow/hold_pins.tcl``)::
 
     [INFO RSZ-0032] Inserted 1028 hold buffers.
     Scan input hold after repair: 2 buffers
