@@ -841,6 +841,17 @@ routes were once fed from one level higher up the tree. With the dispatch group
 gates split, that step cost 31 ps of setup and 36 ps of hold at global routing,
 and it was taken out.
 
+On the global routes, before setup repair, registers that miss setup where
+they capture but have slack where they launch get a later clock. One to three
+BUFx4f go between their leaf net and their clock pins, about 21 ps each at SS,
+as far as the launch slack less 10 ps allows and never past the mean arrival
+plus 48.8 ps, which is the port window of 5% of the period less 10 ps. The
+write stage registers behind D1 and the entry ready bits behind ``lsu_cancel``
+are the main ones. After hold repair, inputs that repair leaves behind get a
+buffer straight in front of them: scan inputs, and data inputs with more than
+60 ps of setup slack, such as the dispatch link registers behind the dispatch
+ports.
+
 Scan and clock gating
 =====================
 
