@@ -325,6 +325,18 @@ second column.
      - not routed
      - not read
      - closure_grt_trials.rst
+   * - cancel-tree
+     - 55841ee on the third pass's detailed placement
+     - global route (5_1_grt)
+     - 12
+     - 95,279 after global routing (94,948 in closure-grt-si)
+     - -21.7 after placement repair, -58.1 after the tree; -169.9 at global routing, -68.2 after repair there
+     - -1.93 after placement repair; -44.9 at global routing, -15.7 after repair
+     - +3.0 after repair at global routing
+     - 0
+     - not routed
+     - 13,231 (cell sum, 13,189 in closure-grt-si)
+     - cancel_tree_trial.rst
 
    * - closure-cts-bl
      - 3950cd2 with -balance_levels for the tree builder, from the third pass's placement
