@@ -24,7 +24,8 @@ Its capture flop is clocked at 340.1 ps, 59 ps ahead of the mean arrival
 Fix
 ---
 
-``flow/cancel_tree.tcl`` runs as the hook in front of setup repair after
+The trial step (``flow/cancel_tree.tcl`` on its own branch, commit 55841ee)
+runs as the hook in front of setup repair after
 detailed placement. For each kill net it finds the AND from the port, removes
 the placement buffers behind it and buffers the kill pins again:
 
@@ -103,6 +104,11 @@ buffers and a clone that repair added. The capture flop is again clocked 46 ps
 ahead of the mean. We read the gain as small: 130 fewer failing cancel
 endpoints and 2.6 ps of WNS at global routing, for 8 ps of WNS and 1.8 ns of TNS
 lost after placement repair.
+
+The step is not in the main line. Its 2.6 ps at global routing are small
+against the 37.7 ps that the useful skew gives the same placement
+(``useful_skew_trial.rst``), which also reaches the capture clocks that the
+tree cannot, and it loses setup after placement repair.
 
 Variants not kept
 -----------------
