@@ -337,7 +337,6 @@ second column.
      - not routed
      - 13,231 (cell sum, 13,189 in closure-grt-si)
      - cancel_tree_trial.rst
-
    * - closure-cts-bl
      - 3950cd2 with -balance_levels for the tree builder, from the third pass's placement
      - clock tree (4_1_cts), stopped
