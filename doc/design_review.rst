@@ -416,8 +416,10 @@ and coverage again. C-5 onwards changed the flow and the hand-off views.
        clock pin slew step on the global routes was tried and not kept (C-9).
      - ``runs/estimate_correlation.rst`` (arrival table at the three stages),
        ``runs/closure_grt_trials.rst`` (trial ``k``: skew at SS 139.4 to
-       110.0 ps and hold -51.3 to -1.2 ps at global routing), the clock
-       checks of the next full pass
+       110.0 ps and hold -51.3 to -1.2 ps at global routing); on the fourth
+       full pass ``clk`` skew 119.0 ps and insertion up to 464.0 ps at SS,
+       port register skew 72.2 ps on 13 registers of one gated leaf
+       (``runs/fourth_full_pass.rst``)
    * - C-6
      - Nothing repaired setup or hold on global-route parasitics, and the ECO
        on the routed database that the flow left timing to did not exist. The
@@ -520,7 +522,8 @@ and coverage again. C-5 onwards changed the flow and the hand-off views.
        slack, capped at the mean arrival plus the port window less 10 ps;
        the D1 split stays open if the routed figure still misses
      - ``runs/useful_skew_trial.rst`` (-70.8 to -33.1 ps at global
-       routing), the fourth full pass
+       routing), ``runs/fourth_full_pass.rst`` (-77.5 ps extracted against
+       -124.5 ps on the third pass, TT and FF met)
    * - C-14
      - The scan inputs had no load when global placement buffered the ports,
        so the chains started at the pin, and on the third pass
@@ -529,4 +532,4 @@ and coverage again. C-5 onwards changed the flow and the hand-off views.
      - minor
      - the stitch puts a buffer at the pin of every chain head
      - stitch on the third pass's global placement (16 buffers), the fourth
-       full pass
+       full pass (the port buffer item of the electrical check passes)

@@ -299,12 +299,12 @@ Status
 ======
 
 The block is not signed off. The views were written by ``make signoff`` from
-the routed database of the third full pass (commit 3e9698d), and the figures
+the routed database of the fourth full pass (commit 6128d95), and the figures
 below come from the sign-off run on that database. Misses stand in
-``signoff/pending`` with their figures. The flow has changed since (the clock
-tree's wire model and slew, scan input hold buffers, and the ECO stage's
-extraction in a session of its own), which changes the netlist and the timing
-models at the next pass but not the ports or their cycles.
+``signoff/pending`` with their figures. The flow has changed since (hold
+buffers in front of data inputs that hold repair leaves), which changes the
+netlist and the timing models at the next pass but not the ports or their
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -315,32 +315,34 @@ models at the next pass but not the ports or their cycles.
    * - block outline (um)
      - die 215.136 x 136.080, core 210.816 x 131.760 (frozen)
    * - cells in the routed design
-     - 96,703, of which 17.4% SLVT
+     - 95,732, of which 15.7% SLVT
    * - setup WNS and TNS, ``func`` at SS, extracted parasitics
-     - -124.5 ps, -27.1 ns
+     - -77.5 ps, -8.8 ns
    * - hold WNS, ``func`` and ``shift`` at FF
-     - -50.4 ps, on scan inputs in the dispatch groups
+     - -17.9 ps, on one dispatch link register behind ``disp_dst_tag[8]``
    * - setup WNS, ``shift`` at SS
-     - +4,723.7 ps
+     - +4,702.9 ps
    * - mean ``clk`` arrival at the port registers, SS, TT and FF
-     - 363.8 ps, 275.3 ps, 226.3 ps (``aclk`` 339.0, 244.2, 188.8 ps)
+     - 357.7 ps, 270.0 ps, 221.1 ps (``aclk`` 359.4, 258.7, 199.9 ps)
    * - scan flops and chain lengths
      - 10,512 flops, 16 chains of 657, one lockup latch
    * - reserved tracks (M6, M7)
      - no shape on any of 532 M6 and 841 M7 reserved tracks in the routed
        design, and the abstract keeps them open
    * - power of the workload at TT (gate-level activity)
-     - 51.7 mW, of which 13.8 mW is counted at the register files, 9.3 mW
+     - 51.8 mW, of which 13.8 mW is counted at the register files, 9.9 mW
        clock, 2.1 mW leakage
    * - static IR drop, ``VDD`` and ``VSS`` (grid on M8 and M9)
-     - 1.76% and 1.57%
+     - 1.93% and 1.58%
    * - timing models against the block (5 ps), SS
      - input setup and hold agree exactly; clock-to-output max more than 5 ps
        off on 52 of 656 outputs (worst ``scan_out[14]``, 34.5 ps),
        clock-to-output min on 653 (worst ``disp_ready``, 23.3 ps); the FF
        comparison did not run
    * - DRC, LVS and antenna
-     - DRC and LVS fail on patch shapes that the ECO stage lost, fixed since
-       (``runs/eco_stage_trial.rst``); the kit has no antenna rules
+     - DRC passes on the deck's windows; LVS fails with 5 shorts where the
+       detailed router left 45 markers (``runs/fourth_full_pass.rst``); the
+       kit has no antenna rules
    * - sign-off verdict
-     - SIGNOFF FAIL (routing, drc, lvs failed; slack, clocks, electrical open)
+     - SIGNOFF FAIL (drc failed on its stale pending row; routing, lvs,
+       slack, clocks, electrical open)

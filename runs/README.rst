@@ -362,6 +362,19 @@ second column.
      - not read
      - useful_skew_trial.rst
 
+   * - fourth-full-pass
+     - 6128d95, clean clone, ``make signoff NUM_CORES=11 RECORD=1``
+     - sign-off and own checks
+     - 12
+     - 80,742 after synthesis, 95,732 routed
+     - -77.5 (extracted, after 1,844 swaps; -111.4 before them)
+     - -8.8
+     - -17.9 (one endpoint)
+     - 0
+     - 45 router markers; DRC deck clean on its windows; 5 LVS shorts
+     - 13,259
+     - fourth_full_pass.rst
+
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
-and holds the main figures of the last full sign-off run, here the third full
+and holds the main figures of the last full sign-off run, here the fourth full
 pass, against which the command's ``record`` check compares later runs.
