@@ -334,11 +334,11 @@ cycles.
        clock, 2.1 mW leakage
    * - static IR drop, ``VDD`` and ``VSS`` (grid on M8 and M9)
      - 1.93% and 1.58%
-   * - timing models against the block (5 ps), SS
-     - input setup and hold agree exactly; clock-to-output max more than 5 ps
-       off on 52 of 656 outputs (worst ``scan_out[14]``, 34.5 ps),
-       clock-to-output min on 653 (worst ``disp_ready``, 23.3 ps); the FF
-       comparison did not run
+   * - timing models against the block (5 ps), SS and FF
+     - input setup and hold agree exactly at both; clock-to-output max more
+       than 5 ps off on 61 and 70 of 656 outputs (worst ``scan_out[14]``,
+       39.6 and 40.2 ps), clock-to-output min on 654 and 608 (worst 24.4 ps
+       and 25.7 ps)
    * - DRC, LVS and antenna
      - DRC passes on the deck's windows; LVS fails with 5 shorts where the
        detailed router left 45 markers (``runs/fourth_full_pass.rst``); the

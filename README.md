@@ -16,24 +16,20 @@ sit behind an AXI4-Lite slave on a clock of half the core frequency.
 The design is **not signed off**. The RTL is frozen (section Open points of the
 specification), and the outline with it: a core of 210.816 x 131.760 um in a
 die of 215.136 x 136.080 um. The last `make signoff` ran end to end from a
-clean clone of 3e9698d (third full pass, about 4 h 15 min): synthesis, scan,
-the clock tree, repair on the global routes, detailed routing, the ECO stage
-of threshold voltage swaps, GDS, the hand-off views, the sign-off command in
-full and the own checks. 22 sign-off checks pass. Setup (-124.5 ps at SS),
-hold (-50.4 ps at FF, scan inputs only), the clock checks and slew are open,
-and routing, DRC and LVS fail, mostly because the ECO stage wrote its database
-from the session that extracted the wires, which drops the router's patches. The
-clock trunk and the `clk` skew and insertion bars of the layout check miss.
-Every miss stands in `signoff/pending` with its figure and in
-`runs/third_full_pass.rst`.
+clean clone of 6128d95 (fourth full pass, about 3 h 40 min): synthesis, scan,
+the clock tree, useful skew and repair on the global routes, detailed routing,
+the ECO stage of threshold voltage swaps, GDS, the hand-off views, the sign-off
+command in full and the own checks. 22 sign-off checks pass, and DRC passes
+but for its stale pending row. Setup at SS (-77.5 ps), one hold endpoint at
+FF (-17.9 ps), the clock checks and slew are open. The detailed router left 45
+markers in one window south of a predictor register file, which the routing
+check and LVS (5 shorts) count. The clock trunk and the `clk` skew bar of the
+layout check miss. Every miss stands in `signoff/pending` with its figure and
+in `runs/fourth_full_pass.rst`.
 
-Since that pass three flow changes went in, none of them through a full pass
-yet: the ECO stage extracts in a session of its own (on the pass's own routed
-wires this leaves 53 routing markers, 4 DRC markers and 11 LVS shorts, at the
-router's leftover markers), the clock tree is built with the M5
-wire model and a 60 ps slew (setup -103.8 to -70.8 ps and hold -51.3 to
--1.2 ps at global routing on the pass's own placement), and scan inputs that
-hold repair leaves get a buffer of their own (`runs/closure_grt_trials.rst`).
+Since that pass, the step that buffers inputs left by hold repair also takes
+data inputs with setup slack to spare (the one hold miss, +0.8 ps on that
+pass's global routes), not yet through a full pass.
 
 Capua-IQ is one flat level with no hardened block inside it, so the flat
 timing of the sign-off command is the sign-off timing, and no separate flat
@@ -41,14 +37,14 @@ run across a hierarchy is needed.
 
 ## Targets and results
 
-All figures are from the third full pass: a clean clone of 3e9698d,
-`make signoff NUM_CORES=10 RECORD=1`, the sign-off command
+All figures are from the fourth full pass: a clean clone of 6128d95,
+`make signoff NUM_CORES=11 RECORD=1`, the sign-off command
 (`signoff run signoff/capua_iq.toml --record`, build/signoff/capua_iq) and the
 own checks of `scripts/signoff.sh`, except where a row names another run.
 
 | target (specification) | limit | result | run, commit |
 | --- | --- | --- | --- |
-| dispatches per cycle, sustained | at least 6 | 6.0 | third-full-pass, 3e9698d |
+| dispatches per cycle, sustained | at least 6 | 6.0 | fourth-full-pass, 6128d95 |
 | confirmed issues per cycle, burst | at least 8 | 8.0 | same |
 | gap between dependent single-cycle issues | at most 1 cycle | 1 | same |
 | dispatch to issue, ready sources | at most 6 edges | 6 | same |
@@ -58,56 +54,50 @@ own checks of `scripts/signoff.sh`, except where a row names another run.
 | counter read across a carry (review case DR-10) | high word as at the low-word read | proved on `iq_csr` (abc pdr and k-induction), fails on a copy without the latch | same, `formal.sh` |
 | issue rate at `ENTRIES` 12 and 24 (review case DR-9) | 6 and 8 per cycle | 6.0 and 8.0 at both sizes | same, `entries_sim.sh` |
 | four-state reset simulation | no unknown control output | passes | same, `xcheck_sim.sh` |
-| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -124.5 ps, TNS -27.1 ns, 667 of 22,555 endpoints (extracted); `scan_out[14]` output -11.1 ps | same, sign-off run |
-| setup at TT and FF | no violation | +5.2 ps at TT, +49.6 ps at FF | same |
-| hold, 8 ps uncertainty | no violation | -50.4 ps at FF, -35.5 ps at TT, -16.6 ps at SS (165, 15, 5 endpoints), all scan inputs in the dispatch groups | same |
-| port register skew | 5% of the period (58.8 ps) | 85.2 ps at SS, 590 of 2,345 registers over (registers behind the dispatch slot gates) | same |
-| clock pin slew | 60 ps | 147.2 ps at TT on 72 of 10,513 pins | same |
-| slew and capacitance | Liberty limits | 57 pins over 320 ps at SS (worst 418.4 ps), none over 23.04 fF; `scan_in[5]` and `scan_in[8]` without a port buffer | same |
-| AXI clock `aclk` | 2352 ps, synchronous | mean arrival 339.0 ps against 363.8 ps for `clk` at SS; port skew 2.7 ps | same |
+| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -77.5 ps, TNS -8.8 ns, 505 of 22,555 endpoints (extracted), worst from the dispatch slot pointer into the write stage entry select; outputs met | same, sign-off run |
+| setup at TT and FF | no violation | +29.0 ps at TT, +72.6 ps at FF | same |
+| hold, 8 ps uncertainty | no violation | -17.9 ps at FF on one endpoint (a dispatch link register behind `disp_dst_tag[8]`), +4.9 ps at TT, +14.2 ps at SS | same |
+| port register skew | 5% of the period (58.8 ps) | 72.2 ps at SS, 13 of 2,346 registers over (one gated dispatch leaf) | same |
+| clock pin slew | 60 ps | 190.4 ps at TT on 38 of 10,513 pins (the same leaf) | same |
+| slew and capacitance | Liberty limits | 80 pins over 320 ps at SS (worst 487.3 ps), 36 at TT, 33 at FF, none over 23.04 fF; every port buffered | same |
+| AXI clock `aclk` | 2352 ps, synchronous | mean arrival 384.1 ps against 385.1 ps for `clk` at SS; port skew 2.9 ps | same, `check_layout.tcl` and sign-off run |
 | scan | 16 chains balanced within one flop | 16 chains of 657, 10,512 flops, one lockup latch; shift simulation passes on the final netlist | same, `scan_shift_sim.sh` |
-| cells | about 50,000 placed | planned 85,470 after flat synthesis at `ENTRIES` = 12, the smallest legal size (Capua-IQ specification, section Sizes); 80,742 after the flow's synthesis, 96,703 placed and routed, of which 646 scan input buffers and 2,261 hold buffers at the tree and 2,921 hold buffers on the global routes | same |
-| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um, 1.60:1, 57.5% with taps, macros, fill and decap; die 29,275.7 um2 against the locked 29,276 | same, `check_layout.tcl` |
-| SLVT share | at most 28% of cells | 17.4% | same |
-| routing | no overflow before detailed routing, no marker after | global route 0 overflow; 54 router markers after ten passes; sign-off routing check fails with 53,484 markers (patches lost in the ECO stage) | same |
-| DRC and LVS | no class of error beyond a stock block's | DRC fails in 8 rules on 62 of 308 windows (20,820 markers); LVS fails with 11 shorts and 5 shapes missing from the GDS | same, sign-off run |
+| cells | about 50,000 placed | planned 85,470 after flat synthesis at `ENTRIES` = 12, the smallest legal size (Capua-IQ specification, section Sizes); 80,742 after the flow's synthesis, 95,732 placed and routed, of which 687 scan input buffers and 2,402 hold buffers at the tree, 267 useful skew buffers, 1,482 hold and 6 scan input buffers on the global routes, and 16 scan input port buffers | same |
+| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um, 1.60:1, 57.3% with taps, macros, fill and decap; die 29,275.7 um2 against the locked 29,276 | same, `check_layout.tcl` |
+| SLVT share | at most 28% of cells | 15.7% | same |
+| routing | no overflow before detailed routing, no marker after | global route 0 overflow; 45 router markers after ten passes, all in one window south of predictor copy 3, which the routing check counts | same |
+| DRC and LVS | no class of error beyond a stock block's | DRC passes on 62 of 308 windows (only markers of rules that stock blocks break too; its pending row was stale and is removed); LVS fails with 5 shorts at the router markers | same, sign-off run |
 | equivalence, RTL and netlists | equivalent | pass (10,512 registers, 642 outputs) | same |
-| static IR drop | 3% per rail | 1.57% on VSS, 1.76% on VDD at 51.7 mW (grid on M8 and M9; 1.2 and 0.6 mW per macro as the requirements assume) | same |
-| layout rules: padding | no violation | 0 of 68,662 neighbour pairs too close | same, `check_layout.tcl` |
+| static IR drop | 3% per rail | 1.58% on VSS, 1.93% on VDD at 51.8 mW (grid on M8 and M9; 1.2 and 0.6 mW per macro as the requirements assume) | same |
+| layout rules: padding | no violation | 0 of 68,562 neighbour pairs too close | same, `check_layout.tcl` |
 | layout rules: every fourth M6 and M7 track free | no violation | 0 shapes on 532 M6 and 841 M7 reserved tracks; the LEF abstract keeps all open | same |
-| layout rules: clock trunk on M6 and M7 | no violation | 3.0% of trunk wire on M6 and M7 (best 4.2%, second full pass) | same |
+| layout rules: clock trunk on M6 and M7 | no violation | 3.6% of trunk wire on M6 and M7 (best 4.2%, second full pass) | same |
 | power on M8 and M9 only | no supply strap on M3 to M7 | 0 supply shapes on M3 to M7 besides via stack pads and jogs | same |
-| skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` at SS: skew 136.1 ps, insertion up to 481.9 ps; at FF 117.0 ps and 315.8 ps | same |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; routing, drc, lvs failed; slack, clocks, electrical open | same, sign-off run |
+| skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` at SS: skew 119.0 ps, insertion 345.0 to 464.0 ps; at FF 102.8 ps and up to 304.4 ps | same |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; drc failed on its stale pending row; routing, lvs, slack, clocks, electrical open | same, sign-off run |
 
 ## Open items
 
-- Routing, DRC and LVS fail on the third pass. The routing check found 53,484
-  markers and notes that no wire has a patch: the ECO stage extracted the
-  wires and wrote the database in one session, and extraction drops the
-  router's patches. The stage now extracts in a session of its own. On the
-  same routed wires that leaves 53 routing markers, 4 DRC markers in 2 rules
-  and 11 LVS shorts, all where the detailed router stopped with 54 markers
-  after ten passes, south of the centre predictor pair
-  (`runs/eco_stage_trial.rst`).
-- Setup at SS misses by 124.5 ps on the third pass, worst on D1 into the write
-  stage (`stage_wake`), then `lsu_cancel` into the queues. The new tree reads
-  -70.8 ps at global routing on the same placement, still over 5% of the
-  period, so D1 stays the next timing item.
-- Hold misses by 50.4 ps at FF, only on scan inputs in the dispatch groups:
-  hold repair weighs a buffer against the setup slack of the whole net, and
-  the chain predecessor also drives failing setup paths. A buffer now goes in
-  front of such scan inputs after repair (+1.2 ps at global routing on the new
-  tree). An ECO with new buffers and the detailed router ran to its routing
-  step on this pass's database; see `runs/eco_stage_trial.rst`.
-- Port register skew (85.2 ps), clock pin slew (147.2 ps at TT), slew on 57
-  pins and the `clk` skew and insertion bars miss. The latest registers sit
-  behind the dispatch slot gates. The new tree was built for them, with a
-  60 ps slew, and is not routed yet.
-- `scan_in[5]` and `scan_in[8]` reach their first scan input without a
-  buffer on the third pass. Their input buffers are already gone after
-  placement repair, which likely removed them for the setup path from the port
-  that the flow's free scan enable times at the core clock. Not fixed yet.
+- Setup at SS misses by 77.5 ps on the fourth pass (TNS -8.8 ns, 505
+  endpoints). The worst paths are D1 steering into the write stage
+  (`stage_entry` from the slot pointer, `stage_wake` from the slot control
+  fields) and `lsu_cancel` into the entry ready bits, where the useful skew has
+  reached the port window. Setup at TT and FF passes. The D1 split under the
+  freeze is the next timing item; a placed buffer tree for the cancel nets gained
+  2.6 ps at global routing and was not kept (`runs/cancel_tree_trial.rst`).
+- Hold misses by 17.9 ps at FF on one dispatch link register behind the
+  dispatch ports, where hold repair stalls for the same reason as on scan
+  inputs. The step after hold repair now buffers such data inputs too (+0.8 ps
+  on that pass's global routes), not yet routed.
+- The detailed router stops after ten passes with 45 markers, all at x 113 to
+  124 um and y 85 to 108 um, south of predictor copy 3. The routing check and
+  LVS (5 shorts) count them. Cell density there is below the rest of the core,
+  so more router passes and a keep-out at the south end of that register file
+  are the next attempts.
+- Port register skew (72.2 ps), clock pin slew (190.4 ps at TT) and the `clk`
+  skew bar (119.0 ps) all come from one gated leaf of the dispatch buffer,
+  which spans 37 um around the centre predictor pair from one buffer. Slew on
+  80 pins is open.
 - The clock trunk rule is not held, after three attempts with the trunk on M6
   and M7 (`runs/trunk_floorplan_trial.rst`, `runs/closure_grt_trials.rst`).
   The first did not finish global routing. The second, with the centre
@@ -118,7 +108,7 @@ own checks of `scripts/signoff.sh`, except where a row names another run.
   detours around the predictor columns, where M6 is the only east-west layer.
   The best figure stays that of the second pass: 4.2% of trunk wire on M6 and
   M7.
-- The design is about 97,000 cells at the smallest legal `ENTRIES` (12),
+- The design is about 96,000 cells at the smallest legal `ENTRIES` (12),
   above the 50,000 of the requirements; synthesis alone gives 85,470
   (Capua-IQ specification, section Sizes).
 - One control mutant survives: the reset of the bus history valid bits. No
@@ -127,14 +117,17 @@ own checks of `scripts/signoff.sh`, except where a row names another run.
   (Capua-IQ specification, section Bus history at reset).
 - The supply grid is on M8 and M9 alone: the rails and the register file
   stripes reach the M9 straps through via stacks that keep the reserved tracks
-  open (`runs/power_grid_trial.rst`). On the third pass the static drop is
-  1.57% on VSS and 1.76% on VDD, and the layout check finds no supply strap on
+  open (`runs/power_grid_trial.rst`). On the fourth pass the static drop is
+  1.58% on VSS and 1.93% on VDD, and the layout check finds no supply strap on
   M3 to M7.
-- The timing views read back within 5 ps on their input figures, but 55 to 64
-  outputs with long port wires and the earliest clock-to-output miss
-  (`runs/view_check.rst`). Moving the port buffers beside their pins was tried
-  at global routing together with the new grid, where hold before repair read
-  -122.3 ps against -97.9 ps without both, so it was not kept.
+- The timing views read back exactly on their 625 inputs at SS and FF, but
+  clock-to-output max is more than 5 ps off on 61 (SS) and 70 (FF) of 656
+  outputs and clock-to-output min on most outputs, because a model holds one
+  clock-to-output arc per output and the long output wires are not in it
+  (`runs/view_check.rst`, `runs/fourth_full_pass.rst`). Moving the port
+  buffers beside their pins was tried at global routing together with the new
+  grid, where hold before repair read -122.3 ps against -97.9 ps without both,
+  so it was not kept.
 
 Run records are in `runs/`. Every figure that involves the register files
 rests on their typical-only Liberty with the derate of the specification, and
