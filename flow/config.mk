@@ -107,8 +107,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
-# Detailed routing stops after ten passes; markers left then are counted by sign-off.
-export DETAILED_ROUTE_END_ITERATION ?= 10
+# Detailed routing stops after twenty passes; markers left then are counted by sign-off. In the
+# fourth full pass the tenth pass still took the count from 105 to 45, at about 3 min a pass.
+export DETAILED_ROUTE_END_ITERATION ?= 20
 
 # FINISHING
 # The register files have no layout, so they stay empty in the GDS.

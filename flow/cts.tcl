@@ -47,6 +47,10 @@ proc ::nearest_net {nets x y} {
   return [list $best $best_distance]
 }
 
+source $::env(FLOW_DIR)/leaf_place.tcl
+::place_leaf_buffers
+detailed_placement
+
 # Leaf nets drive flops
 set block [ord::get_db_block]
 set leaves {}

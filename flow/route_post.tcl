@@ -17,6 +17,12 @@ estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/useful_skew.tcl
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
+
+# Setup repair leaves nets over the slew limit that the first design repair had fixed: in the fourth
+# full pass 80 pins were over 320 ps at SS after extraction, the worst at 419 ps already on the
+# global routes, on placement buffers with 80 to 110 um of wire. Design repair runs again here,
+# ahead of hold repair, so that the hold buffers are timed on the final drivers.
+repair_design_helper
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 1000 -verbose
 source $::env(FLOW_DIR)/hold_pins.tcl
 ::repair_hold_at_pins
@@ -26,6 +32,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

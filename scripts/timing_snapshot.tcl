@@ -73,6 +73,22 @@ foreach pin [lsort -unique [lmap p $port_pins {get_full_name $p}]] {
 }
 puts [format "Port registers: worst %.1f ps from the clk mean (%s), %d over 58.8 ps" $worst $worst_pin $over]
 
+# CLOCK PIN SLEW
+# The largest transition at any register clock pin over the loaded corners (the slow one), and the
+# pins over 60 ps, the limit on clock pins that sign-off judges at the typical corner
+set worst 0.0
+set worst_pin ""
+set over 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 60.0} { incr over }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "Clock pins: worst slew %.1f ps (%s), %d over 60 ps" $worst $worst_pin $over]
+
 # WORST SETUP ENDPOINTS
 set rows {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1] {
