@@ -533,3 +533,27 @@ and coverage again. C-5 onwards changed the flow and the hand-off views.
      - the stitch puts a buffer at the pin of every chain head
      - stitch on the third pass's global placement (16 buffers), the fourth
        full pass (the port buffer item of the electrical check passes)
+   * - C-15
+     - The tree builder places the buffers of a gated net on an H-tree over
+       the box of all its sinks. One dispatch slot leaf drove 13 flops 34 um
+       away across the centre predictor pair; the estimate took the wire
+       straight, the router took it round, and those flops carried the port
+       register skew (72.2 ps), the clock pin slew (190.4 ps at TT) and the
+       clk skew miss of the fourth full pass.
+     - serious
+     - after the tree, a flop leaf whose flops lie on both sides of a
+       register file is split with a copy of its buffer, and a leaf buffer
+       with a register file between it and its flops moves to them; other
+       leaves stay, because moving every far leaf pushed the long wires one
+       level up (latest arrival 572.3 ps against 469.7 ps)
+     - ``runs/clock_leaf_trial.rst`` (global routing: port register skew
+       83.4 to 53.4 ps, clk skew 132.4 to 103.9 ps, clock pin slew at SS
+       194.5 to 81.5 ps), the fifth full pass
+   * - C-16
+     - Setup repair on the global routes took placement buffers with 80 to
+       110 um of wire back over the slew limit after design repair had fixed
+       them (419.4 ps on the global routes, 487.3 ps extracted, 80 pins at
+       SS in the fourth full pass).
+     - minor
+     - design repair runs again after setup repair and ahead of hold repair
+     - ``runs/clock_leaf_trial.rst``, the fifth full pass

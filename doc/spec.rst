@@ -834,7 +834,13 @@ own beside its pins, a copy of the nearest leaf buffer fed from the same net.
 Hung on that leaf net instead, the pins and their wire made it the slowest leaf
 of the tree, so the port registers on it were the latest of the block and the
 predictor read address missed hold by about 65 ps at FF. Buffers at the root of
-``aclk`` bring its mean arrival to that of ``clk``. Scan inputs that miss hold
+``aclk`` bring its mean arrival to that of ``clk``. The builder places the
+buffers of a gated net on an H-tree over the box of all its flops, so a leaf
+buffer can stand on the far side of a register file from its flops, where the
+router takes the wire round the macro. A leaf whose flops lie on both sides of
+a register file is split with a copy of its buffer, and a leaf buffer with a
+register file between it and its flops moves to them.
+Other leaves stay where the builder put them. Scan inputs that miss hold
 after the tree get buffers of their own, because the flop that drives them
 often drives a critical path too. Leaf buffers that arrived late on the global
 routes were once fed from one level higher up the tree. With the dispatch group

@@ -374,6 +374,78 @@ second column.
      - 45 router markers; DRC deck clean on its windows; 5 LVS shorts
      - 13,259
      - fourth_full_pass.rst
+   * - closure-cts-leaf1
+     - 6128d95 with every far leaf moved or split, from the fourth pass's placement
+     - clock tree (4_1_cts), stopped
+     - 12
+     - 108 leaves split, 158 buffers moved
+     - -104.6 (snapshot after the tree, placement parasitics)
+     - -24.4
+     - not read
+     - not reached
+     - not routed
+     - not read
+     - clock_leaf_trial.rst
+   * - closure-grt-leaf
+     - 1be5357 (leaves across a register file, design repair after setup repair), from the fourth pass's placement, eight threads
+     - global route (5_1_grt)
+     - 12
+     - 2 leaves split, 11 moved; 2,441 hold buffers at the tree, 1,046 and 10 scan input buffers on the global routes
+     - -147.3 at global routing, -73.7 after repair (snapshot -59.5)
+     - -25.0 after repair (snapshot -5.4)
+     - +0.9 after repair (snapshot -17.0)
+     - 0
+     - not routed
+     - not read
+     - clock_leaf_trial.rst
+   * - closure-grt-leafm
+     - closure-grt-leaf with a setup margin of 40 ps on the global routes
+     - global route (5_1_grt)
+     - 12
+     - 1,046 hold buffers
+     - -88.4 after repair
+     - -30.1 after repair
+     - +0.2 after repair
+     - 0
+     - not routed
+     - not read
+     - clock_leaf_trial.rst
+   * - closure-grt-ctl
+     - 1be5357 from the fourth pass's tree database, eight threads
+     - global route (5_1_grt)
+     - 12
+     - 1,482 hold buffers, 6 scan and 4 data input buffers from the hold step
+     - -39.3 after setup repair, -40.7 at the end (snapshot -37.9)
+     - -7.7 (snapshot -3.4)
+     - +1.9 (snapshot -5.0)
+     - 0
+     - not routed
+     - not read
+     - clock_leaf_trial.rst
+   * - closure-grt-leaf3
+     - 1be5357 with dummy loads moved along, from the fourth pass's placement, four threads
+     - global route (5_1_grt)
+     - 12
+     - 2 leaves split, 13 moved; 1,349 hold buffers, 26 scan and 2 data input buffers from the hold step
+     - -68.4 after setup repair, -203.8 at the end (read address path over the slew limit)
+     - -39.2
+     - +0.2
+     - 0
+     - not routed
+     - not read
+     - clock_leaf_trial.rst
+   * - closure-grt-leaf3b
+     - closure-grt-leaf3 with design repair after hold repair
+     - global route (5_1_grt)
+     - 12
+     - no buffer from the added repair; 28 buffers on 17 nets from design repair on its final routes, by hand
+     - -203.8; -165.2 after the repair by hand
+     - -39.2; -33.6
+     - +0.2
+     - 0
+     - not routed
+     - not read
+     - clock_leaf_trial.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the fourth full
