@@ -74,11 +74,8 @@ dict for {name iterms} $register_files {
   lassign [::nearest_net $leaves $pin_x $pin_y] leaf distance
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] regfile_clock_buffer_$index]
-  set output [odb::dbNet_create $block regfile_clock_$index]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $output
+  set buffer [::copy_buffer $leaf_buffer regfile_clock_buffer_$index regfile_clock_$index]
+  set output [[$buffer findITerm Y] getNet]
   foreach iterm $iterms { $iterm connect $output }
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED

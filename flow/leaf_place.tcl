@@ -10,6 +10,17 @@
 # every far leaf to its flops put the long wires on the upper levels, and in a trial the latest
 # arrival rose from 469.7 to 572.3 ps.
 
+# A copy of a tree buffer fed from the same net, driving a new clock net
+proc ::copy_buffer {buffer name net_name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $output
+  return $copy
+}
+
 proc ::leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -99,12 +110,8 @@ proc ::place_leaf_buffers {} {
     lassign [::leaf_split_index $sinks $boxes] index sorted
     if {$index == 0} continue
     set buffer [[$net getFirstOutput] getInst]
-    set parent [[$buffer findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$buffer getMaster] leaf_split_buffer_$splits]
-    set output [odb::dbNet_create $block leaf_split_$splits]
-    $output setSigType CLOCK
-    [$copy findITerm A] connect $parent
-    [$copy findITerm Y] connect $output
+    set copy [::copy_buffer $buffer leaf_split_buffer_$splits leaf_split_$splits]
+    set output [[$copy findITerm Y] getNet]
     foreach sink [lrange $sorted $index end] { [lindex $sink 2] connect $output }
     $copy setLocation {*}[$buffer getLocation]
     $copy setPlacementStatus PLACED
