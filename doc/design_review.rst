@@ -508,7 +508,9 @@ and coverage again. C-5 onwards changed the flow and the hand-off views.
        link data inputs behind the dispatch ports at -31.4 ps, and the step
        now also buffers data inputs with over 60 ps of setup slack
        (``runs/fourth_full_pass.rst``, +0.8 ps with 6 buffers on that
-       pass's global routes)
+       pass's global routes); on the fifth pass nothing missed on the global
+       routes, and 86 dispatch port inputs missed by up to 18.7 ps at FF
+       after extraction (``runs/fifth_full_pass.rst``), open
 
    * - C-13
      - Setup repair on the global routes stopped at -69.1 ps on D1 into
@@ -548,7 +550,9 @@ and coverage again. C-5 onwards changed the flow and the hand-off views.
        level up (latest arrival 572.3 ps against 469.7 ps)
      - ``runs/clock_leaf_trial.rst`` (global routing: port register skew
        83.4 to 53.4 ps, clk skew 132.4 to 103.9 ps, clock pin slew at SS
-       194.5 to 81.5 ps), the fifth full pass
+       194.5 to 81.5 ps); ``runs/fifth_full_pass.rst`` (port register skew
+       44.6 ps, clk skew 90.1 ps, clock pin slew at TT 73.6 ps on 22 pins of
+       two leaves that carry a dummy load and were skipped, open)
    * - C-16
      - Setup repair on the global routes took placement buffers with 80 to
        110 um of wire back over the slew limit after design repair had fixed
@@ -556,4 +560,6 @@ and coverage again. C-5 onwards changed the flow and the hand-off views.
        SS in the fourth full pass).
      - minor
      - design repair runs again after setup repair and ahead of hold repair
-     - ``runs/clock_leaf_trial.rst``, the fifth full pass
+     - ``runs/clock_leaf_trial.rst``; ``runs/fifth_full_pass.rst`` (no slew
+       pin on the global routes, 35 pins at SS after extraction, worst
+       349.8 ps)

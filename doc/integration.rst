@@ -299,12 +299,9 @@ Status
 ======
 
 The block is not signed off. The views were written by ``make signoff`` from
-the routed database of the fourth full pass (commit 6128d95), and the figures
+the routed database of the fifth full pass (commit 1be5357), and the figures
 below come from the sign-off run on that database. Misses stand in
-``signoff/pending`` with their figures. The flow has changed since (hold
-buffers in front of data inputs that hold repair leaves), which changes the
-netlist and the timing models at the next pass but not the ports or their
-cycles.
+``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -315,34 +312,34 @@ cycles.
    * - block outline (um)
      - die 215.136 x 136.080, core 210.816 x 131.760 (frozen)
    * - cells in the routed design
-     - 95,732, of which 15.7% SLVT
+     - 95,357, of which 15.7% SLVT
    * - setup WNS and TNS, ``func`` at SS, extracted parasitics
-     - -77.5 ps, -8.8 ns
+     - -91.5 ps, -13.5 ns
    * - hold WNS, ``func`` and ``shift`` at FF
-     - -17.9 ps, on one dispatch link register behind ``disp_dst_tag[8]``
+     - -18.7 ps on 86 dispatch slot control registers behind the dispatch
+       ports (worst ``disp_src2_tag[9]``)
    * - setup WNS, ``shift`` at SS
      - +4,702.9 ps
    * - mean ``clk`` arrival at the port registers, SS, TT and FF
-     - 357.7 ps, 270.0 ps, 221.1 ps (``aclk`` 359.4, 258.7, 199.9 ps)
+     - 363.0 ps, 273.4 ps, 223.7 ps (``aclk`` 359.6, 258.9, 200.1 ps)
    * - scan flops and chain lengths
      - 10,512 flops, 16 chains of 657, one lockup latch
    * - reserved tracks (M6, M7)
      - no shape on any of 532 M6 and 841 M7 reserved tracks in the routed
        design, and the abstract keeps them open
    * - power of the workload at TT (gate-level activity)
-     - 51.8 mW, of which 13.8 mW is counted at the register files, 9.9 mW
+     - 51.7 mW, of which 13.8 mW is counted at the register files, 9.9 mW
        clock, 2.1 mW leakage
    * - static IR drop, ``VDD`` and ``VSS`` (grid on M8 and M9)
-     - 1.93% and 1.58%
+     - 1.90% and 1.59%
    * - timing models against the block (5 ps), SS and FF
      - input setup and hold agree exactly at both; clock-to-output max more
-       than 5 ps off on 61 and 70 of 656 outputs (worst ``scan_out[14]``,
-       39.6 and 40.2 ps), clock-to-output min on 654 and 608 (worst 24.4 ps
-       and 25.7 ps)
+       than 5 ps off on 65 and 73 of 656 outputs (worst ``scan_out[12]``,
+       30.4 and 33.1 ps), clock-to-output min on 651 and 609 (worst 24.3 ps
+       and 20.9 ps)
    * - DRC, LVS and antenna
-     - DRC passes on the deck's windows; LVS fails with 5 shorts where the
-       detailed router left 45 markers (``runs/fourth_full_pass.rst``); the
-       kit has no antenna rules
+     - DRC passes on the deck's windows; LVS and the routing check pass
+       (``runs/fifth_full_pass.rst``); the kit has no antenna rules
    * - sign-off verdict
-     - SIGNOFF FAIL (drc failed on its stale pending row; routing, lvs,
+     - SIGNOFF FAIL (routing and lvs failed on their stale pending rows;
        slack, clocks, electrical open)

@@ -446,7 +446,19 @@ second column.
      - not routed
      - not read
      - clock_leaf_trial.rst
+   * - fifth-full-pass
+     - 1be5357, clean clone, ``make signoff NUM_CORES=11 RECORD=1``
+     - sign-off and own checks
+     - 12
+     - 80,742 after synthesis, 95,357 routed
+     - -91.5 (extracted, after 2,428 swaps; -141.7 before them)
+     - -13.5
+     - -18.7 (86 endpoints)
+     - 0
+     - 0 router markers; DRC deck clean on its windows; LVS passes
+     - 13,234
+     - fifth_full_pass.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
-and holds the main figures of the last full sign-off run, here the fourth full
+and holds the main figures of the last full sign-off run, here the fifth full
 pass, against which the command's ``record`` check compares later runs.

@@ -16,20 +16,16 @@ sit behind an AXI4-Lite slave on a clock of half the core frequency.
 The design is **not signed off**. The RTL is frozen (section Open points of the
 specification), and the outline with it: a core of 210.816 x 131.760 um in a
 die of 215.136 x 136.080 um. The last `make signoff` ran end to end from a
-clean clone of 6128d95 (fourth full pass, about 3 h 40 min): synthesis, scan,
-the clock tree, useful skew and repair on the global routes, detailed routing,
-the ECO stage of threshold voltage swaps, GDS, the hand-off views, the sign-off
-command in full and the own checks. 22 sign-off checks pass, and DRC passes
-but for its stale pending row. Setup at SS (-77.5 ps), one hold endpoint at
-FF (-17.9 ps), the clock checks and slew are open. The detailed router left 45
-markers in one window south of a predictor register file, which the routing
-check and LVS (5 shorts) count. The clock trunk and the `clk` skew bar of the
-layout check miss. Every miss stands in `signoff/pending` with its figure and
-in `runs/fourth_full_pass.rst`.
-
-Since that pass, the step that buffers inputs left by hold repair also takes
-data inputs with setup slack to spare (the one hold miss, +0.8 ps on that
-pass's global routes), not yet through a full pass.
+clean clone of 1be5357 (fifth full pass, about 3 h 50 min): synthesis, scan,
+the clock tree with its leaves moved off the far side of the register files,
+useful skew and repair on the global routes, detailed routing, the ECO stage
+of threshold voltage swaps, GDS, the hand-off views, the sign-off command in
+full and the own checks. 23 sign-off checks pass; routing and LVS now pass too
+and fail only on their stale pending rows, which are removed. Setup at SS
+(-91.5 ps), hold at FF and TT on dispatch port inputs (-18.7 ps), clock pin
+slew on two dispatch leaves and slew on 35 pins are open. Of the layout
+check, only the clock trunk misses. Every miss stands in `signoff/pending`
+with its figure and in `runs/fifth_full_pass.rst`.
 
 Capua-IQ is one flat level with no hardened block inside it, so the flat
 timing of the sign-off command is the sign-off timing, and no separate flat
@@ -37,14 +33,14 @@ run across a hierarchy is needed.
 
 ## Targets and results
 
-All figures are from the fourth full pass: a clean clone of 6128d95,
+All figures are from the fifth full pass: a clean clone of 1be5357,
 `make signoff NUM_CORES=11 RECORD=1`, the sign-off command
 (`signoff run signoff/capua_iq.toml --record`, build/signoff/capua_iq) and the
 own checks of `scripts/signoff.sh`, except where a row names another run.
 
 | target (specification) | limit | result | run, commit |
 | --- | --- | --- | --- |
-| dispatches per cycle, sustained | at least 6 | 6.0 | fourth-full-pass, 6128d95 |
+| dispatches per cycle, sustained | at least 6 | 6.0 | fifth-full-pass, 1be5357 |
 | confirmed issues per cycle, burst | at least 8 | 8.0 | same |
 | gap between dependent single-cycle issues | at most 1 cycle | 1 | same |
 | dispatch to issue, ready sources | at most 6 edges | 6 | same |
@@ -54,50 +50,50 @@ own checks of `scripts/signoff.sh`, except where a row names another run.
 | counter read across a carry (review case DR-10) | high word as at the low-word read | proved on `iq_csr` (abc pdr and k-induction), fails on a copy without the latch | same, `formal.sh` |
 | issue rate at `ENTRIES` 12 and 24 (review case DR-9) | 6 and 8 per cycle | 6.0 and 8.0 at both sizes | same, `entries_sim.sh` |
 | four-state reset simulation | no unknown control output | passes | same, `xcheck_sim.sh` |
-| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -77.5 ps, TNS -8.8 ns, 505 of 22,555 endpoints (extracted), worst from the dispatch slot pointer into the write stage entry select; outputs met | same, sign-off run |
-| setup at TT and FF | no violation | +29.0 ps at TT, +72.6 ps at FF | same |
-| hold, 8 ps uncertainty | no violation | -17.9 ps at FF on one endpoint (a dispatch link register behind `disp_dst_tag[8]`), +4.9 ps at TT, +14.2 ps at SS | same |
-| port register skew | 5% of the period (58.8 ps) | 72.2 ps at SS, 13 of 2,346 registers over (one gated dispatch leaf) | same |
-| clock pin slew | 60 ps | 190.4 ps at TT on 38 of 10,513 pins (the same leaf) | same |
-| slew and capacitance | Liberty limits | 80 pins over 320 ps at SS (worst 487.3 ps), 36 at TT, 33 at FF, none over 23.04 fF; every port buffered | same |
-| AXI clock `aclk` | 2352 ps, synchronous | mean arrival 384.1 ps against 385.1 ps for `clk` at SS; port skew 2.9 ps | same, `check_layout.tcl` and sign-off run |
+| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS -91.5 ps, TNS -13.5 ns, 543 of 22,555 endpoints (extracted), worst from the dispatch slot pointer into the write stage; outputs met | same, sign-off run |
+| setup at TT and FF | no violation | +26.6 ps at TT, +72.8 ps at FF | same |
+| hold, 8 ps uncertainty | no violation | -18.7 ps at FF on 86 endpoints and -9.5 ps at TT on 8, all dispatch port inputs into the slot control registers; +3.3 ps at SS | same |
+| port register skew | 5% of the period (58.8 ps) | 44.6 ps at SS, none of 2,346 registers over | same |
+| clock pin slew | 60 ps | 73.6 ps at TT on 22 of 10,513 pins (two slot 0 control leaves of the dispatch groups) | same |
+| slew and capacitance | Liberty limits | 35 pins over 320 ps at SS (worst 349.8 ps), 4 at TT, 4 at FF, none over 23.04 fF; every port buffered | same |
+| AXI clock `aclk` | 2352 ps, synchronous | mean arrival 384.3 ps against 390.6 ps for `clk` at SS; port skew 3.0 ps | same, `check_layout.tcl` and sign-off run |
 | scan | 16 chains balanced within one flop | 16 chains of 657, 10,512 flops, one lockup latch; shift simulation passes on the final netlist | same, `scan_shift_sim.sh` |
-| cells | about 50,000 placed | planned 85,470 after flat synthesis at `ENTRIES` = 12, the smallest legal size (Capua-IQ specification, section Sizes); 80,742 after the flow's synthesis, 95,732 placed and routed, of which 687 scan input buffers and 2,402 hold buffers at the tree, 267 useful skew buffers, 1,482 hold and 6 scan input buffers on the global routes, and 16 scan input port buffers | same |
-| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um, 1.60:1, 57.3% with taps, macros, fill and decap; die 29,275.7 um2 against the locked 29,276 | same, `check_layout.tcl` |
+| cells | about 50,000 placed | planned 85,470 after flat synthesis at `ENTRIES` = 12, the smallest legal size (Capua-IQ specification, section Sizes); 80,742 after the flow's synthesis, 95,357 placed and routed, of which 689 scan input buffers and 2,441 hold buffers at the tree, 284 useful skew buffers, 1,046 hold and 10 scan input buffers on the global routes, and 16 scan input port buffers | same |
+| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um, 1.60:1, 57.2% with taps, macros, fill and decap; die 29,275.7 um2 against the locked 29,276 | same, `check_layout.tcl` |
 | SLVT share | at most 28% of cells | 15.7% | same |
-| routing | no overflow before detailed routing, no marker after | global route 0 overflow; 45 router markers after ten passes, all in one window south of predictor copy 3, which the routing check counts | same |
-| DRC and LVS | no class of error beyond a stock block's | DRC passes on 62 of 308 windows (only markers of rules that stock blocks break too; its pending row was stale and is removed); LVS fails with 5 shorts at the router markers | same, sign-off run |
+| routing | no overflow before detailed routing, no marker after | global route 0 overflow; 0 router markers after 13 passes; routing check passes (0 opens, shorts or rule violations) | same |
+| DRC and LVS | no class of error beyond a stock block's | DRC passes on 62 of 308 windows (only markers of rules that stock blocks break too); LVS passes (0 shorts, 0 opens, the GDS holds every database shape) | same, sign-off run |
 | equivalence, RTL and netlists | equivalent | pass (10,512 registers, 642 outputs) | same |
-| static IR drop | 3% per rail | 1.58% on VSS, 1.93% on VDD at 51.8 mW (grid on M8 and M9; 1.2 and 0.6 mW per macro as the requirements assume) | same |
-| layout rules: padding | no violation | 0 of 68,562 neighbour pairs too close | same, `check_layout.tcl` |
+| static IR drop | 3% per rail | 1.59% on VSS, 1.90% on VDD at 51.7 mW (grid on M8 and M9; 1.2 and 0.6 mW per macro as the requirements assume) | same |
+| layout rules: padding | no violation | 0 of 68,572 neighbour pairs too close | same, `check_layout.tcl` |
 | layout rules: every fourth M6 and M7 track free | no violation | 0 shapes on 532 M6 and 841 M7 reserved tracks; the LEF abstract keeps all open | same |
-| layout rules: clock trunk on M6 and M7 | no violation | 3.6% of trunk wire on M6 and M7 (best 4.2%, second full pass) | same |
+| layout rules: clock trunk on M6 and M7 | no violation | 3.7% of trunk wire on M6 and M7 (best 4.2%, second full pass) | same |
 | power on M8 and M9 only | no supply strap on M3 to M7 | 0 supply shapes on M3 to M7 besides via stack pads and jogs | same |
-| skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` at SS: skew 119.0 ps, insertion 345.0 to 464.0 ps; at FF 102.8 ps and up to 304.4 ps | same |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; drc failed on its stale pending row; routing, lvs, slack, clocks, electrical open | same, sign-off run |
+| skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` at SS: skew 90.1 ps, insertion 346.8 to 436.9 ps; at FF 71.8 ps and up to 273.9 ps | same |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; routing and lvs failed on their stale pending rows (both now pass); slack, clocks, electrical open | same, sign-off run |
 
 ## Open items
 
-- Setup at SS misses by 77.5 ps on the fourth pass (TNS -8.8 ns, 505
-  endpoints). The worst paths are D1 steering into the write stage
-  (`stage_entry` from the slot pointer, `stage_wake` from the slot control
-  fields) and `lsu_cancel` into the entry ready bits, where the useful skew has
-  reached the port window. Setup at TT and FF passes. The D1 split under the
-  freeze is the next timing item; a placed buffer tree for the cancel nets gained
-  2.6 ps at global routing and was not kept (`runs/cancel_tree_trial.rst`).
-- Hold misses by 17.9 ps at FF on one dispatch link register behind the
-  dispatch ports, where hold repair stalls for the same reason as on scan
-  inputs. The step after hold repair now buffers such data inputs too (+0.8 ps
-  on that pass's global routes), not yet routed.
-- The detailed router stops after ten passes with 45 markers, all at x 113 to
-  124 um and y 85 to 108 um, south of predictor copy 3. The routing check and
-  LVS (5 shorts) count them. Cell density there is below the rest of the core,
-  so more router passes and a keep-out at the south end of that register file
-  are the next attempts.
-- Port register skew (72.2 ps), clock pin slew (190.4 ps at TT) and the `clk`
-  skew bar (119.0 ps) all come from one gated leaf of the dispatch buffer,
-  which spans 37 um around the centre predictor pair from one buffer. Slew on
-  80 pins is open.
+- Setup at SS misses by 91.5 ps on the fifth pass (TNS -13.5 ns, 543
+  endpoints; -77.5 ps on the fourth). The worst paths are D1 steering into the
+  write stage (`stage_wake` and `stage_entry` from the slot pointers), where
+  the head multiplexer's tag outputs fan out to the bus compares through long
+  buffer trees, and `lsu_cancel` into the entry ready bits. Setup at TT and FF
+  passes. Setup repair on the global routes ends 30 to 40 ps apart from one
+  tree database to the next (`runs/clock_leaf_trial.rst`), and extraction
+  takes another 50 to 70 ps from the worst paths. The D1 split under the
+  freeze is the next timing item.
+- Hold misses by 18.7 ps at FF (86 endpoints) and 9.5 ps at TT on dispatch
+  port inputs into the slot control registers. They pass on the global routes
+  and lose 20 ps or more to the extracted port wires.
+- Clock pin slew reaches 73.6 ps at TT on 22 pins of the two slot 0 control
+  leaves of the dispatch groups, whose buffer stands across predictor copy 3
+  from its flops. The leaf step skips them because the tree builder hung a
+  dummy load on each; moving the dummy loads too was tried and not kept, since
+  that run's global routing ended at -203.8 ps on a read address path.
+  Port register skew and the own `clk` bars now pass.
+- Slew is over 320 ps on 35 pins at SS (worst 349.8 ps), none on the global
+  routes.
 - The clock trunk rule is not held, after three attempts with the trunk on M6
   and M7 (`runs/trunk_floorplan_trial.rst`, `runs/closure_grt_trials.rst`).
   The first did not finish global routing. The second, with the centre
@@ -117,14 +113,14 @@ own checks of `scripts/signoff.sh`, except where a row names another run.
   (Capua-IQ specification, section Bus history at reset).
 - The supply grid is on M8 and M9 alone: the rails and the register file
   stripes reach the M9 straps through via stacks that keep the reserved tracks
-  open (`runs/power_grid_trial.rst`). On the fourth pass the static drop is
-  1.58% on VSS and 1.93% on VDD, and the layout check finds no supply strap on
+  open (`runs/power_grid_trial.rst`). On the fifth pass the static drop is
+  1.59% on VSS and 1.90% on VDD, and the layout check finds no supply strap on
   M3 to M7.
 - The timing views read back exactly on their 625 inputs at SS and FF, but
-  clock-to-output max is more than 5 ps off on 61 (SS) and 70 (FF) of 656
+  clock-to-output max is more than 5 ps off on 65 (SS) and 73 (FF) of 656
   outputs and clock-to-output min on most outputs, because a model holds one
   clock-to-output arc per output and the long output wires are not in it
-  (`runs/view_check.rst`, `runs/fourth_full_pass.rst`). Moving the port
+  (`runs/view_check.rst`, `runs/fifth_full_pass.rst`). Moving the port
   buffers beside their pins was tried at global routing together with the new
   grid, where hold before repair read -122.3 ps against -97.9 ps without both,
   so it was not kept.
