@@ -17,15 +17,17 @@ The design is **not signed off**. The RTL is frozen (section Open points of the
 specification), and the outline with it: a core of 210.816 x 131.760 um in a
 die of 215.136 x 136.080 um. The last `make signoff` ran end to end from a
 clean clone of 1be5357 (fifth full pass, about 3 h 50 min): synthesis, scan,
-the clock tree with its leaves moved off the far side of the register files,
-useful skew and repair on the global routes, detailed routing, the ECO stage
-of threshold voltage swaps, GDS, the hand-off views, the sign-off command in
-full and the own checks. 23 sign-off checks pass; routing and LVS now pass too
+the clock tree, with leaf buffers that stood across a register file from
+their flops moved to them, useful skew and repair on the global routes,
+detailed routing, the ECO stage of threshold voltage swaps, GDS, the hand-off
+views, the sign-off command in full and the own checks. 23 sign-off checks pass; routing and LVS now pass too
 and fail only on their stale pending rows, which are removed. Setup at SS
 (-91.5 ps), hold at FF and TT on dispatch port inputs (-18.7 ps), clock pin
 slew on two dispatch leaves and slew on 35 pins are open. Of the layout
 check, only the clock trunk misses. Every miss stands in `signoff/pending`
-with its figure and in `runs/fifth_full_pass.rst`.
+with its figure and in `runs/fifth_full_pass.rst`. Later commits change
+documents, and one flow procedure whose tree database came out identical
+(b6a8c44).
 
 Capua-IQ is one flat level with no hardened block inside it, so the flat
 timing of the sign-off command is the sign-off timing, and no separate flat
