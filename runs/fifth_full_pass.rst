@@ -41,8 +41,9 @@ Stages
    * - global routing and repair
      - 19 min 24 s
      - 0 overflow, 1,087,696 um; useful skew on 768 registers (284
-       buffers); setup -147.3 ps before repair, -74.5 ps after; design
-       repair found no slew pin left; 1,046 hold buffers, 10 scan input
+       buffers); setup -147.3 ps before repair, -74.5 ps after; the second
+       design repair found 5 slew pins and put 5 buffers on them, and none
+       was left at the end; 1,046 hold buffers, 10 scan input
        buffers from the hold step; final -73.7 ps, TNS -25.0 ns, hold
        +0.9 ps (flow constraints)
    * - detailed routing
