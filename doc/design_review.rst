@@ -610,3 +610,17 @@ and the hand-off views.
      - the hold step at the pins repairs paths from the ports to a margin of
        25 ps on the global routes, where the flow aims at 10 ps elsewhere
      - ``runs/sixth_full_pass.rst`` (615 port input buffers on the global routes; hold extracted +1.7 ps at FF, +5.0 ps at TT and +13.5 ps at SS, no port input among the thinnest paths)
+   * - C-21
+     - The Liberty views gave clock-to-output up to 34.4 ps sooner than the
+       block on 54 outputs at SS on the sixth pass. Placement had left 117
+       output port buffers more than 20 um from their pins (the scan output
+       buffers up to 275 um), and a timing model counts only the port net's
+       driver, not its wire.
+     - serious
+     - every output buffer is moved onto its pin ahead of placement repair,
+       and the scan stitch puts each scan output buffer at its pin
+     - trials ``ob`` and ``ob2`` at global routing
+       (``runs/port_buffer_trial.rst``): 0 port nets over 20 um, 0 of 656
+       clock-to-output max figures more than 5 ps off at SS (73 before, on
+       placement parasitics); setup -29.0 ps against -17.9 ps on the same
+       seed, all in the load cancel class; not routed

@@ -80,7 +80,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # The stock placement improvement after legalisation is left out: on the RTL with the load kill
 # per queue it moved one cell into the padding of its neighbour (DPL-0033), which stops the flow.

@@ -131,7 +131,8 @@ proc ::scan_stitch {order chain_count} {
       set previous $inst
     }
 
-    # The scan output was tied low in the netlist; a buffer from the last flop now drives it.
+    # The scan output was tied low in the netlist; a buffer at its pin now drives it from the last
+    # flop, so that the long wire is inside the block and not on the port net.
     set buffer [$block findInst "scan_out_buffer_$chain"]
     if {$buffer eq "NULL"} {
       set out_net [$block findNet "scan_out\[$chain\]"]
@@ -147,7 +148,8 @@ proc ::scan_stitch {order chain_count} {
     } elseif {[[$buffer findITerm A] getNet] ne $previous_net} {
       dict set released [[[$buffer findITerm A] getNet] getName] 1
     }
-    $buffer setLocation {*}[$previous getLocation]
+    set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous_net
     puts "Scan chain $chain: $length flops"

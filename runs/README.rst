@@ -518,6 +518,30 @@ second column.
      - 0 router markers; DRC deck clean on its windows; LVS passes
      - 14,005
      - sixth_full_pass.rst
+   * - closure-grt-ob
+     - 95845e9 with the output buffers at their pins (``flow/port_buffers.tcl``), from ``3_3_place_gp.odb`` of closure-grt-lk
+     - global route (5_1_grt)
+     - 12
+     - not read
+     - -23.3
+     - -1.4
+     - +7.1
+     - 0
+     - not routed
+     - not read
+     - port_buffer_trial.rst
+   * - closure-grt-ob2
+     - closure-grt-ob and the scan output buffers at their pins
+     - global route (5_1_grt)
+     - 12
+     - not read
+     - -29.0
+     - -2.5
+     - +6.5
+     - 0
+     - not routed
+     - not read
+     - port_buffer_trial.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the sixth full
