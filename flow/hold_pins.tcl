@@ -6,9 +6,11 @@
 # 100 MHz. A data input takes the buffer only where its own setup slack has room for several.
 # Paths from the ports are held to a margin: in the fifth full pass the dispatch port inputs read
 # +0.9 ps of hold slack at FF on the global routes and -18.7 ps after extraction, and they were
-# all 86 endpoints that failed hold there.
+# all 86 endpoints that failed hold there. Scan inputs are held to the flow's margin, which hold
+# repair left them short of once useful skew had moved their capture clocks.
 proc ::repair_hold_at_pins {} {
   set port_margin 25.0
+  set scan_margin [expr {double($::env(HOLD_SLACK_MARGIN))}]
   set scan_count 0
   set data_count 0
   for {set round 0} {$round < 6} {incr round} {
@@ -16,7 +18,9 @@ proc ::repair_hold_at_pins {} {
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 \
         -endpoint_path_count 1 -slack_max $port_margin] {
       set from_port [expr {![string match */* [get_full_name [get_property $path startpoint]]]}]
-      if {[get_property $path slack] < 0 || $from_port} {
+      set scan_input [string match */SI [get_full_name [get_property $path endpoint]]]
+      set slack [get_property $path slack]
+      if {$slack < 0 || $from_port || ($scan_input && $slack < $scan_margin)} {
         lappend endpoints [get_property $path endpoint]
       }
     }

@@ -18,6 +18,12 @@ source $::env(FLOW_DIR)/useful_skew.tcl
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
 
+# Setup repair moves the capture points of the load cancel by tens of ps from run to run, and their
+# registers have hundreds of ps to spare where they launch, so useful skew runs once more on what
+# repair left.
+source $::env(FLOW_DIR)/useful_skew.tcl
+estimate_parasitics -global_routing
+
 # Setup repair leaves nets over the slew limit that the first design repair had fixed: in the fourth
 # full pass 80 pins were over 320 ps at SS after extraction, the worst at 419 ps already on the
 # global routes, on placement buffers with 80 to 110 um of wire. Design repair runs again here,

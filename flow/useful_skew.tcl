@@ -1,9 +1,10 @@
 # USEFUL SKEW
-# Registers that miss setup as capture points, and have slack to spare where they launch, get their
-# clock later through buffers between their leaf and their clock pins, up to the port window
-# around the mean clock arrival, less a margin. Hold repair follows.
+# Registers that miss setup as capture points, or come within the margin of it, and have slack to
+# spare where they launch, get their clock later through buffers between their leaf and their clock
+# pins, up to the port window around the mean clock arrival, less a margin. Hold repair follows.
 source $::env(FLOW_DIR)/clock_arrivals.tcl
 
+set ::skew_round [expr {[info exists ::skew_round] ? $::skew_round + 1 : 0}]
 set skew_period [get_property [get_clocks clk] period]
 set skew_margin 10.0
 set skew_stage 25.0
@@ -36,15 +37,15 @@ foreach clock_pin [all_registers -clock_pins -clock clk] {
   if {$data_pin eq "" || $output_pin eq ""} continue
 
   set capture [get_property $data_pin slack_max]
-  if {$capture eq "" || $capture >= 0.0} continue
+  if {$capture eq "" || $capture >= $skew_margin} continue
   set launch [get_property $output_pin slack_max]
   if {$launch eq ""} continue
 
   # Every register stays within the port window, which also keeps the tree's skew and insertion
   # delay within their bars.
   set room [expr {min($launch - $skew_margin, $mean_arrival + $port_window - $arrival)}]
-  set wanted [expr {min(-$capture + $skew_margin, $room)}]
-  set stages [expr {min($skew_max_stages, int($wanted / $skew_stage))}]
+  set wanted [expr {$skew_margin - $capture}]
+  set stages [expr {min($skew_max_stages, int(ceil($wanted / $skew_stage)), int($room / $skew_stage))}]
   if {$stages < 1} continue
 
   set leaf [get_full_name [get_nets -of_objects $clock_pin]]
@@ -70,9 +71,10 @@ dict for {key clock_pins} $selected {
 
   set net [get_nets -of_objects [lindex $clock_pins 0]]
   for {set stage 0} {$stage < $stages} {incr stage} {
+    set name ${::skew_round}_${chain_index}_$stage
     set buffer [insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $clock_pins \
-      -location $location -buffer_name skew_buffer_${chain_index}_$stage -net_name skew_clock_${chain_index}_$stage]
-    set net [get_nets skew_clock_${chain_index}_$stage]
+      -location $location -buffer_name skew_buffer_$name -net_name skew_clock_$name]
+    set net [get_nets skew_clock_$name]
     incr buffer_total
   }
   incr chain_index
