@@ -592,7 +592,9 @@ and the hand-off views.
        so only the cancel crosses the die
      - bench 16 of 16, coverage and mutants on 3dd4412; trial ``lk`` at global
        routing (``runs/sixth_full_pass.rst``): 124 failing cancel endpoints,
-       worst -17.9 ps, design setup -17.9 ps and TNS -0.8 ns; not routed
+       worst -17.9 ps, design setup -17.9 ps and TNS -0.8 ns;
+       ``runs/seventh_full_pass.rst`` (routed: 86 cancel endpoints at -27.6
+       ps, TNS -0.86 ns, against 360 at -55.6 ps on the sixth pass)
    * - C-19
      - Routed wires came out longer than their global routes on some nets,
        and 35 pins ended over the slew limit at SS on the fifth pass with
@@ -601,7 +603,7 @@ and the hand-off views.
      - the ECO stage swaps the drivers of pins over the limit on the
        extracted wires to SLVT, on the same layout
      - the fifth pass's routed database (35 pins, 11 drivers swapped, 9 left
-       whose drivers were SLVT already); ``runs/sixth_full_pass.rst`` (no pin over the limit at any corner, worst 311.0 ps at SS, so no swap was needed)
+       whose drivers were SLVT already); ``runs/sixth_full_pass.rst`` (no pin over the limit at any corner, worst 311.0 ps at SS, so no swap was needed); ``runs/seventh_full_pass.rst`` (one pin at 322.1 ps, whose driver was SLVT already, still over)
    * - C-20
      - Hold on the dispatch port inputs read +0.9 ps at FF on the global
        routes of the fifth pass and -18.7 ps extracted (86 endpoints), while
@@ -624,3 +626,19 @@ and the hand-off views.
        clock-to-output max figures more than 5 ps off at SS (73 before, on
        placement parasitics); setup -29.0 ps against -17.9 ps on the same
        seed, all in the load cancel class; not routed
+   * - C-22
+     - The load cancel still missed setup at SS by 27.6 ps on 86 endpoints on
+       the seventh pass. Their capture flops are clocked about 48 ps ahead of
+       the arrival from which the cancel's input delay counts and launch with
+       over 500 ps to spare, but useful skew took only registers that failed
+       before setup repair and rounded their delay down to whole stages, so a
+       register 15 ps short got none.
+     - serious
+     - useful skew also takes registers within its 10 ps margin, rounds the
+       delay up to whole stages within the room, and runs once more after
+       setup repair; the hold step at the pins holds scan inputs to the
+       flow's margin, since the later capture clocks left hold repair short
+       there
+     - trials ``us2`` and ``us3`` at global routing
+       (``runs/seventh_full_pass.rst``): cancel class 283 endpoints at -29.0
+       ps to 59 at -14.7 ps, TNS -2.5 to -0.3 ns, hold +6.5 ps; not routed

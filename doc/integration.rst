@@ -298,10 +298,10 @@ response to the chip's load.
 Status
 ======
 
-The block is not signed off. The views were written by ``make signoff`` from
-the routed database of the sixth full pass (commit 7240ef9), and the figures
-below come from the sign-off run on that database. Misses stand in
-``signoff/pending`` with their figures.
+The block is not signed off. These figures are those of release 1.0: the
+views were written by ``make signoff`` from the routed database of the seventh
+full pass (commit 95845e9), and the figures come from the sign-off run on that
+database. Misses stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -312,33 +312,34 @@ below come from the sign-off run on that database. Misses stand in
    * - block outline (um)
      - die 215.136 x 136.080, core 210.816 x 131.760 (frozen)
    * - cells in the routed design
-     - 102,061, of which 12.7% SLVT
+     - 101,372, of which 12.4% SLVT
    * - setup WNS and TNS, ``func`` at SS, extracted parasitics
-     - -55.6 ps, -9.5 ns, all but two endpoints from ``lsu_cancel``
+     - -27.6 ps, -0.86 ns, all 86 endpoints from ``lsu_cancel``
    * - hold WNS, ``func`` and ``shift`` at FF
-     - +1.7 ps
+     - +2.7 ps
    * - setup WNS, ``shift`` at SS
-     - +4,678.7 ps
+     - +4,703.4 ps
    * - mean ``clk`` arrival at the port registers, SS, TT and FF
-     - 372.6 ps, 280.0 ps, 228.5 ps (``aclk`` 377.9, 271.9, 209.9 ps)
+     - 367.7 ps, 275.9 ps, 224.9 ps (``aclk`` 358.6, 258.0, 199.2 ps)
    * - scan flops and chain lengths
      - 10,512 flops, 16 chains of 657, one lockup latch
    * - reserved tracks (M6, M7)
      - no shape on any of 532 M6 and 841 M7 reserved tracks in the routed
        design, and the abstract keeps them open
    * - power of the workload at TT (gate-level activity)
-     - 53.2 mW, of which 13.8 mW is counted at the register files, 9.8 mW
+     - 52.8 mW, of which 13.8 mW is counted at the register files, 9.7 mW
        clock, 2.1 mW leakage
    * - static IR drop, ``VDD`` and ``VSS`` (grid on M8 and M9)
-     - 1.71% and 1.24%
+     - 1.54% and 1.57%
    * - timing models against the block (5 ps), SS and FF
      - input setup and hold agree exactly at both; clock-to-output max more
-       than 5 ps off on 54 and 57 of 656 outputs (worst ``scan_out[12]``,
-       34.4 and 35.6 ps), clock-to-output min on 654 and 616 (worst 24.4 ps
-       and 22.5 ps)
+       than 5 ps off on 55 and 60 of 656 outputs (worst ``scan_out[12]``,
+       26.4 and 27.7 ps), clock-to-output min on 651 and 611 (worst 25.9 ps
+       and 16.4 ps); the output buffers are on their pins from 7391bdf, which
+       is not routed yet
    * - DRC, LVS and antenna
      - DRC passes on the deck's windows; LVS and the routing check pass
-       (``runs/sixth_full_pass.rst``); the kit has no antenna rules
+       (``runs/seventh_full_pass.rst``); the kit has no antenna rules
    * - sign-off verdict
-     - SIGNOFF FAIL (electrical failed on its stale pending row; slack and
-       clocks open)
+     - SIGNOFF FAIL (electrical failed on one slew pin; slack and clocks
+       open)

@@ -542,7 +542,43 @@ second column.
      - not routed
      - not read
      - port_buffer_trial.rst
+   * - seventh-full-pass (release 1.0)
+     - clean clone of 95845e9, ``make signoff NUM_CORES=11 RECORD=1``
+     - sign-off and own checks
+     - 12
+     - 87,685 after synthesis, 101,372 routed
+     - -27.6 (extracted; -60.0 in the flow's session before 1,347 swaps)
+     - -0.9
+     - +2.7
+     - 0
+     - 0 router markers; DRC deck clean on its windows; LVS passes
+     - 13,943
+     - seventh_full_pass.rst
+   * - closure-grt-us2
+     - 7391bdf with useful skew for registers within its margin, rounded up, and a second round after setup repair, from ``4_cts.odb`` of closure-grt-ob2
+     - global route (5_1_grt)
+     - 12
+     - not read
+     - -14.7
+     - -0.3
+     - +2.1
+     - 0
+     - not routed
+     - not read
+     - seventh_full_pass.rst
+   * - closure-grt-us3
+     - closure-grt-us2 and scan inputs held to the flow's hold margin at the pins
+     - global route (5_1_grt)
+     - 12
+     - not read
+     - -14.7
+     - -0.3
+     - +6.5
+     - 0
+     - not routed
+     - not read
+     - seventh_full_pass.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
-and holds the main figures of the last full sign-off run, here the sixth full
+and holds the main figures of the last full sign-off run, here the seventh full
 pass, against which the command's ``record`` check compares later runs.
