@@ -293,7 +293,11 @@ the delay is straight to within 0.1 ps, but the table leaves out the wire's
 resistance. The tolerance admits port wires up to about 5 fF: in this block
 those under 1 fF agree within 1.3 ps and those under 5 fF within 4.5 ps. A
 longer port wire fails the check, because the model can't follow that wire's
-response to the chip's load.
+response to the chip's load. From 7391bdf the flow puts every output buffer on
+its pin, and no port wire was longer than 13.7 um at global routing in the
+trial of that change, where every latest clock-to-output agreed within 2.1 ps.
+The views of release 1.0 come from an earlier commit and still have the long
+port wires.
 
 Status
 ======
