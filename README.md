@@ -13,8 +13,8 @@ sit behind an AXI4-Lite slave on a clock of half the core frequency.
 
 ![Layout](runs/layout.png)
 
-This is release 1.0. Every figure below comes from one run, the seventh full
-pass: `make signoff NUM_CORES=11 RECORD=1` in one piece from a clean clone of
+This is release 1.0. Its figures come from one run, the seventh full pass:
+`make signoff NUM_CORES=11 RECORD=1` in one piece from a clean clone of
 95845e9 (17:34 to 21:07, `runs/seventh_full_pass.rst`), which built synthesis,
 scan, the clock tree, useful skew and repair on the global routes, detailed
 routing, the ECO stage of threshold voltage swaps, GDS and the hand-off views,
