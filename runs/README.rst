@@ -578,6 +578,30 @@ second column.
      - not routed
      - not read
      - seventh_full_pass.rst
+   * - closure-grt-m10
+     - 4669af5 from synthesis
+     - global route (5_1_grt)
+     - 12
+     - 87,685 after synthesis
+     - -14.7
+     - -0.3
+     - +6.5
+     - 0
+     - not routed
+     - not read
+     - seventh_full_pass.rst
+   * - closure-grt-lf
+     - 4669af5 with the leaf step also on leaves with dummy loads, split again at each register file, from the placement of closure-grt-m10
+     - global route (5_1_grt)
+     - 12
+     - not read
+     - -42.1
+     - -0.9
+     - +1.9
+     - 0
+     - not routed
+     - not read
+     - seventh_full_pass.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the seventh full

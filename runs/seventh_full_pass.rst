@@ -224,6 +224,25 @@ acted only on negative slack. In ``us3`` the pin step also buffers scan inputs
 up to the flow's margin (17 buffers), and hold at FF returned to +6.5 ps. Both
 changes are in the flow from the commit after this record.
 
+After the pass, main as it then stood (4669af5, both flow changes) ran from
+synthesis to global routing on six threads (``m10``): setup -14.7 ps, TNS
+-0.3 ns, hold +6.5 ps, the figures of ``us3``. On its global routes, with the
+sign-off constraints, 31 clock pins read over 50 ps at SS, the worst 63.1 ps
+on the slot 0 control leaves of the dispatch groups.
+
+From the placement of ``m10``, the trial ``lf`` (four threads) tried the
+leaf step on the leaves that it had passed over. The worst leaf of this pass,
+the slot 1 control leaf of dispatch group 0, drove flops west of predictor copy
+2, between copies 2 and 3 and east of copy 3 from a buffer east of copy 3, and
+the step had skipped it because the tree builder had hung a dummy load on it.
+In ``lf`` the step leaves dummy loads out of the sinks, moves them with their
+buffer, and splits each part again at every further register file. It split
+24 leaves and moved 29 buffers (3 and 2 in ``m10``). On the global routes only
+2 clock pins read over 50 ps (worst 61.9 ps, the scan lockup latch, which
+``m10`` also has), but setup fell to -42.1 ps (TNS -0.9 ns) and hold to +1.9 ps
+against -14.7 ps and +6.5 ps. The change was not kept, and the slew miss
+stays open.
+
 Not run
 -------
 

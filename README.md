@@ -98,8 +98,11 @@ own checks of `scripts/signoff.sh`, except where a row names another run.
 - Clock pin slew reaches 88.5 ps at TT on 15 pins of one leaf, the control
   leaf of dispatch group 0 slot 1. A dispatch slot control leaf has been the
   worst on the last three passes. The tree built for 60 ps with the M5 wire
-  model, the leaf step across register files, two variants of it and a split
-  of slow leaves after the tree have not cured it. Port register skew and the
+  model, the leaf step across register files, three variants of it and a split
+  of slow leaves after the tree have not cured it. The latest variant, which
+  also splits leaves with dummy loads at every register file, cut the clock
+  pins over 50 ps at global routing from 31 to 2, but cost 27 ps of setup
+  there, so it was not kept. Port register skew and the
   own `clk` bars pass.
 - One pin is over the slew limit at SS (322.1 ps against 320 ps), at the end
   of a 92 um net from an SLVT buffer, so the ECO swap cannot help. Hold passes
