@@ -88,7 +88,8 @@ module iq_csr #(
   // PORT BLOCKING
   // The ready flops look at the aresetn pin and at the first and last core
   // reset stages, so they are already low at the first edge at which either
-  // domain behind them is cleared.
+  // domain behind them is cleared. The valid flops take the aresetn pin as
+  // well, so a response is dropped at the first edge that samples it low.
   assign blocked = !aresetn | aclk_reset | !clk_reset_stages[0] | !clk_reset_stages[3];
 
   // WRITE CHANNELS
@@ -111,7 +112,7 @@ module iq_csr #(
       w_held <= w_held_next;
       axi_awready <= !aw_held_next & !bvalid_next & !blocked;
       axi_wready <= !w_held_next & !bvalid_next & !blocked;
-      axi_bvalid <= bvalid_next;
+      axi_bvalid <= bvalid_next & aresetn;
     end
   end
 
@@ -190,7 +191,7 @@ module iq_csr #(
       high_latch <= '0;
     end else begin
       axi_arready <= !rvalid_next & !blocked;
-      axi_rvalid <= rvalid_next;
+      axi_rvalid <= rvalid_next & aresetn;
       if (ar_handshake) begin
         axi_rresp <= read_resp;
       end

@@ -44,12 +44,12 @@ if {[info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS)} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The register files have a typical Liberty view only. Their arcs are scaled by how far the kit's own
-# flop moves from TT at each corner: CLK to QN of DFFHQNx1_ASAP7_75t_L (SEQ LVT libraries), averaged
-# over the 7x7 cell_rise and cell_fall tables, is 1.438 times TT at SS and 0.735 times TT at FF.
-# The 5% OCV comes on top (1.510 late at SS, 0.698 early at FF), and 10% each way is the least
-# that sign-off accepts for a typical-only view. Flow sessions load both corners at once, so they
-# take the slow figure late and the fast figure early.
+# The register files have a typical Liberty view only. Their delay and check arcs are scaled by how
+# far the kit's own flop moves from TT at each corner: CLK to QN of DFFHQNx1_ASAP7_75t_L (SEQ LVT
+# libraries), averaged over the 7x7 cell_rise and cell_fall tables, is 1.438 times TT at SS and
+# 0.735 times TT at FF. The 5% OCV comes on top (1.510 late at SS, 0.698 early at FF), and 10% each
+# way is the least that sign-off accepts for a typical-only view. Flow sessions load both corners at
+# once, so they take the slow figure late and the fast figure early.
 set role [expr {[info exists ::SIGNOFF_ROLE] ? $::SIGNOFF_ROLE : "flow"}]
 switch $role {
   slow { set macro_late 1.510; set macro_early 0.900 }
@@ -59,6 +59,11 @@ switch $role {
 }
 set_timing_derate -cell_delay -late $macro_late [get_lib_cells */fakeregfile*]
 set_timing_derate -cell_delay -early $macro_early [get_lib_cells */fakeregfile*]
+
+# OpenSTA scales setup checks by the late figure and hold checks by the early one, so the 50 ps of
+# the view become 75.5 ps of setup at SS and 34.9 ps of hold at FF.
+set_timing_derate -cell_check -late $macro_late [get_lib_cells */fakeregfile*]
+set_timing_derate -cell_check -early $macro_early [get_lib_cells */fakeregfile*]
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers.
