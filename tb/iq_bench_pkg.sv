@@ -1205,6 +1205,8 @@ package iq_bench_pkg;
     bit quiet;                    // count mismatches without reporting them
     int quiet_size;
     int quiet_mismatches [int];
+    int no_response_from;         // bvalid and rvalid 0 after these edges
+    int no_response_to;
 
     function new(bit [63:0] seed);
       rng = new(seed);
@@ -1234,6 +1236,8 @@ package iq_bench_pkg;
       issued_total = 0;
       random_axi = 1'b0;
       random_axi_percent = 0;
+      no_response_from = -1;
+      no_response_to = -1;
     endfunction
 
     // OUTPUT COMPARISON
@@ -1377,6 +1381,14 @@ package iq_bench_pkg;
       if (model.assertion_count() != model_assertions) begin
         model_assertions = model.assertion_count();
         fail({"model assertion: ", model.assertion_text()});
+      end
+
+      // Responses that a test rules out
+      if (cycle >= no_response_from && cycle <= no_response_to) begin
+        if (got.axi_bvalid)
+          fail($sformatf("axi_bvalid is 1 after edge %0d, with aresetn sampled low from edge %0d", cycle, no_response_from));
+        if (got.axi_rvalid)
+          fail($sformatf("axi_rvalid is 1 after edge %0d, with aresetn sampled low from edge %0d", cycle, no_response_from));
       end
 
       transfer = seen.disp_ready && |drive.disp_valid;

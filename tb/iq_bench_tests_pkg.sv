@@ -1512,6 +1512,72 @@ package iq_bench_tests_pkg;
       drain();
     endtask
 
+    // aresetn for two aclk cycles with responses pending at j, the first
+    // aclk edge that samples it low: B and R (case 0), R and a write
+    // performed at j (case 1), B and a read accepted at j (case 2). Neither
+    // valid may be 1 after j, and no request is answered later. The requests
+    // of j have bready or rready high, so a response would be taken at j + 1.
+    // The write of case 1 clears COUNT_EN from j to j + 1, which the model
+    // sees in counter 0.
+    task responses_at_aresetn(int variant);
+      axi_request w = new(1'b1, 12'h004, variant == 1 ? 32'h1 : 32'h3, 4'hf);
+      axi_request r = new(1'b0, 12'h000);
+      int low;
+
+      // Responses pending before j
+      if (variant != 1)
+        w.response_delay = 1000;
+      if (variant != 2)
+        r.response_delay = 1000;
+      case (variant)
+        0: begin
+          master.push(w);
+          master.push(r);
+          while (!(seen.axi_bvalid && seen.axi_rvalid))
+            tick();
+        end
+        1: begin
+          master.push(r);
+          while (!seen.axi_rvalid)
+            tick();
+          master.push(w);
+          while (!(w.address_done && w.data_done))
+            tick();
+        end
+        default: begin
+          master.push(w);
+          while (!seen.axi_bvalid)
+            tick();
+          master.push(r);
+          while (!master.arvalid)
+            tick();
+        end
+      endcase
+
+      // Two aclk cycles of aresetn
+      align(1'b0);
+      low = cycle + 2;
+      no_response_from = low;
+      no_response_to = low + 16;
+      aclk_reset(2);
+      wait_cycle(no_response_to);
+      no_response_from = -1;
+      no_response_to = -1;
+
+      if (w.address_cycle != w.data_cycle || (variant == 0 && (r.address_cycle != w.address_cycle || low != w.address_cycle + 4))
+          || (variant == 1 && w.data_cycle + 2 != low) || (variant == 2 && r.address_cycle != low))
+        fail($sformatf("bench: responses at aresetn case %0d missed its cycle (AW %0d, W %0d, AR %0d, j %0d)", variant,
+                       w.address_cycle, w.data_cycle, r.address_cycle, low));
+      if (!w.aborted)
+        fail($sformatf("write of %h was answered at edge %0d, with aresetn sampled low from edge %0d", w.address, w.done_cycle, low));
+      if (!r.aborted)
+        fail($sformatf("read of %h was answered at edge %0d, with aresetn sampled low from edge %0d", r.address, r.done_cycle, low));
+      $display("responses at aresetn case %0d: AW and W at edge %0d, AR at edge %0d, aresetn low at edges %0d and %0d",
+               variant, w.address_cycle, r.address_cycle, low, low + 2);
+      expect_read(12'h004, 32'h3, RESP_OKAY);
+      drain();
+    endtask
+
     task run_axi_reset();
       power_on();
       register_map();
@@ -1530,6 +1596,8 @@ package iq_bench_tests_pkg;
       end
       for (int state = 0; state < 4; state++)
         axi_state_aresetn(state);
+      for (int variant = 0; variant < 3; variant++)
+        responses_at_aresetn(variant);
       read_counters();
       drain();
       ports.final_check();

@@ -1184,6 +1184,12 @@ package iq_model_pkg;
       nxt.awready = !nxt.aw_held && !nxt.bvalid && !blocked;
       nxt.wready = !nxt.w_held && !nxt.bvalid && !blocked;
       nxt.arready = !nxt.rvalid && !blocked;
+
+      // Responses are dropped from the first edge that samples aresetn low,
+      // one edge before the slave is cleared. A write performed or a read
+      // accepted at that edge still acts but is never answered.
+      nxt.bvalid = nxt.bvalid && in.aresetn;
+      nxt.rvalid = nxt.rvalid && in.aresetn;
     endfunction
 
     local function bit [1:0] register_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb);
