@@ -561,7 +561,8 @@ cancel or later. ``wb_valid[i]`` with ``wb_tag[i]`` in cycle w promises that the
 value can be read by any operation presented at w + 3 or later. There is no
 backpressure, and ``wb_valid`` may be 1 in every cycle. The block captures the
 tag at the end of w and marks it ready at the end of w + 1. It broadcasts the
-tag to the waiting operations by w + 5.
+tag to the waiting operations by w + 5. After a reset of ``rst_n``, ``wb_*``
+presents no tag of a load presented before the reset.
 
 AXI4-Lite
 =========
@@ -588,7 +589,7 @@ Write response
 
 ``axi_bvalid`` stays 1 with a stable ``axi_bresp`` until an ``aclk`` edge with
 ``axi_bready`` at 1. The next address and data are accepted at the edge after
-that, so a write completes at best every two ``aclk`` cycles.
+that, so a write completes at best every three ``aclk`` cycles.
 
 Read address and read data
 --------------------------
@@ -607,8 +608,8 @@ Blocking
 The three ready flops are cleared at the next ``aclk`` edge whenever either
 domain behind the slave is in reset or about to enter it (section Reset). No
 handshake on AW, W or AR takes place at an ``aclk`` edge at which any logic
-behind the slave is in reset. ``axi_bvalid`` and ``axi_rvalid`` are not blocked
-by ``rst_n``.
+behind the slave is in reset. ``axi_bvalid`` and ``axi_rvalid`` are cleared by
+``aresetn`` (section Reset) and not blocked by ``rst_n``.
 
 Registers
 =========
@@ -799,8 +800,9 @@ cycle, so their ``COUNT_EN`` is that of D1 + 1, and an operation steered in a D1
 that ends at a reset edge is not counted. Counters 13 and 14 count in a cycle
 with a head group in which some valid slot is not yet steered at the end of the
 cycle. Exactly one of them counts, by the cause that blocks the oldest such
-slot. A wrong guess whose copy was also killed counts in 5 and not in 6. A
-writeback tag captured at a reset edge is not counted.
+slot. When both block it, counter 14 counts. A wrong guess whose copy was also
+killed counts in 5 and not in 6. A writeback tag captured at a reset edge is not
+counted.
 
 Requests on one resource
 ========================
@@ -899,9 +901,10 @@ k+N+3.
 ``aresetn`` is sampled at every ``aclk`` edge. When it is sampled low at
 ``aclk`` edges j to j+M-1 (M at least 2), the slave is cleared at ``aclk`` edges
 j+1 to j+M. The ready flops are 0 after edges j to j+M and 1 after j+M+1, so the
-first handshake is at j+M+2. ``axi_bvalid`` and ``axi_rvalid`` are 0 after edge
-j+1. ``CONFIG`` reads ``0x3`` and the upper-word latch 0 after edge j+1. The
-``clk`` logic keeps running.
+first handshake is at j+M+2. ``axi_bvalid`` and ``axi_rvalid`` are 0 after
+every edge that samples ``aresetn`` low, that is from edge j. ``CONFIG`` reads
+``0x3`` and the upper-word latch 0 after edge j+1. The ``clk`` logic keeps
+running.
 
 Rename must restore ``ENTRIES`` credits for every queue after a reset of
 ``rst_n`` and must not count any ``disp_credit`` pulse from before the first
@@ -920,7 +923,9 @@ Reset during a transfer
      - ``rst_n``
      - ``aresetn``
    * - dispatch group waiting (``disp_ready`` 0)
-     - not transferred, rename presents it again after the reset
+     - not transferred. Rename may keep it at the pins, and it transfers after
+       the reset with the predictor index it was announced with, or rename
+       presents it again later as a new group.
      - no effect
    * - dispatch group transferred at k + 1 or earlier
      - discarded at k + 4 with every operation not yet presented
@@ -950,18 +955,19 @@ Reset during a transfer
        lands at or after the first reset edge is covered by the reset, which
        clears the counters anyway, and a configuration write is unaffected
        because the configuration belongs to the ``aclk`` domain
-     - performed if the edge is j or earlier, then the response is dropped at
-       j + 1
+     - performed if the edge is j or earlier. A write performed at j gets no
+       response, and the response of an earlier write is dropped at j.
    * - B pending
      - completes on ``axi_bready``
-     - ``axi_bvalid`` falls at j + 1 without a handshake
+     - ``axi_bvalid`` falls at j without a handshake
    * - AR accepted
      - the read data are loaded at that edge, never later than k + 2, with the
        counters before reset
-     - loaded if the edge is j or earlier, then dropped at j + 1
+     - loaded if the edge is j or earlier. A read accepted at j gets no
+       response, and the data of an earlier read are dropped at j.
    * - R pending
      - completes on ``axi_rready``
-     - ``axi_rvalid`` falls at j + 1 without a handshake
+     - ``axi_rvalid`` falls at j without a handshake
    * - counter clear crossing to ``clk``
      - a clear written at k + 2 or earlier acts at the next ``clk`` edge,
        before the first reset edge

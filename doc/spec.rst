@@ -263,11 +263,11 @@ When an older slot of the same group that is still pending writes the tag as
 its destination, both bits are taken as 0, because the scoreboard clear of that
 tag is not in the scoreboard until D2 + 1 of that slot. When the tag is in the
 clear register, which covers the cycle after a producer's D1 (section
-Scoreboard), ``sb`` is taken as 0. ``r`` needs no such rule there, because under
-the tag reuse rule no bus carries a tag in the cycles around its new producer's
-dispatch. So ``sb`` in D1 equals the scoreboard as it would stand if each clear
-had been written at the end of the D1 of its producer. An invalid source counts
-as ``sb = 1`` and ``r = 1``.
+Scoreboard), ``sb`` is taken as 0, in ``r`` as well. The bus ages need no such
+rule there, because under the tag reuse rule no bus carries a tag in the cycles
+around its new producer's dispatch. So ``sb`` in D1 equals the scoreboard as it
+would stand if each clear had been written at the end of the D1 of its producer.
+An invalid source counts as ``sb = 1`` and ``r = 1``.
 
 Kinds
 -----
@@ -375,7 +375,9 @@ request accepted at the end of cycle c (S+3) is written into all six copies
 in c + 1, with a write mask that selects the two bits of the counter. One request
 enters and one leaves per cycle, so a single place is enough and the register is
 never full when a request arrives. A read of a row in the cycle in which it is written
-returns the old word, so that operation sees the counter before training.
+returns the old word, so that operation sees the counter before training. The
+row is read at the end of P, so a request accepted at the end of c is first seen
+by a group whose D0 is c + 3.
 
 The training register and the write port exist once per pair of copies (slots
 0 and 1, 2 and 3, 4 and 5). The three registers take the accepted request at
@@ -740,7 +742,10 @@ edge, and a handshake would still be taken there, one ``aclk`` cycle too late.
 For ``aresetn`` only the pin is early enough, because the slave is cleared at
 the ``aclk`` edge right after the pin is first sampled low. ``rst_stage[3]``
 keeps the ready flops low until the last reset edge has passed, which
-``rst_stage[0]`` alone would not cover for its last two edges.
+``rst_stage[0]`` alone would not cover for its last two edges. The valid flops
+(``bvalid``, ``rvalid``) take the ``aresetn`` pin as well, so they are 0 from the
+first edge that samples it low, and a write performed or a read accepted at that
+edge gets no response.
 
 After ``rst_n`` returns high (first sampled high at k + N), ``disp_ready`` rises
 at the first edge after the last reset edge, k + N + 4, and the first group can
