@@ -50,6 +50,27 @@ proc port_figures {} {
   return $figures
 }
 
+# One port a line: name, direction and the four figures, "-" where a figure is missing
+proc write_figures {path figures} {
+  set file [open $path.part w]
+  dict for {name values} $figures {
+    puts $file [join [concat [list $name] [lmap value $values {expr {$value eq "" ? "-" : $value}}]]]
+  }
+  close $file
+  file rename -force $path.part $path
+}
+
+proc read_figures {path} {
+  set file [open $path]
+  set figures {}
+  foreach line [split [string trim [read $file]] \n] {
+    set values [lmap value [lrange $line 1 end] {expr {$value eq "-" ? "" : $value}}]
+    dict set figures [lindex $line 0] $values
+  }
+  close $file
+  return $figures
+}
+
 if {[info exists ::env(VIEWS_ODB)]} {
   # BLOCK ON THE ROUTED DATABASE
   # Timing groups from output ports in the kit's libraries
@@ -69,8 +90,7 @@ if {[info exists ::env(VIEWS_ODB)]} {
   source $::env(VIEWS_FUNC_SDC)
   set_propagated_clock [all_clocks]
 
-  # write_timing_model sets the derates aside and leaves uncertainty out of its arcs
-  unset_timing_derate
+  # The block keeps its OCV and register file derates. Uncertainty is the chip's own.
   set_clock_uncertainty 0 [all_clocks]
 
   set figures [port_figures]
@@ -79,10 +99,7 @@ if {[info exists ::env(VIEWS_ODB)]} {
       dict set figures [$bterm getName] supply
     }
   }
-  set file [open $::env(VIEWS_CHECK_BLOCK).part w]
-  puts $file $figures
-  close $file
-  file rename -force $::env(VIEWS_CHECK_BLOCK).part $::env(VIEWS_CHECK_BLOCK)
+  write_figures $::env(VIEWS_CHECK_BLOCK) $figures
   puts "Block figures of [dict size $figures] ports at the $::env(VIEWS_CORNER) corner"
   exit
 }
@@ -127,96 +144,135 @@ create_clock -name aclk -period 2352 [get_ports aclk]
 set_propagated_clock [all_clocks]
 set_input_transition 60 [all_inputs]
 set view [port_figures]
-set file [open $::env(VIEWS_CHECK_DIR)/view_$::env(VIEWS_CORNER).figures w]
-puts $file $view
-close $file
+if {[info exists ::env(VIEWS_FIGURES)]} {
+  write_figures $::env(VIEWS_FIGURES) $view
+  puts "View figures of [dict size $view] ports at the $::env(VIEWS_CORNER) corner"
+  exit
+}
+write_figures $::env(VIEWS_CHECK_DIR)/view_$::env(VIEWS_CORNER).figures $view
+
+# The chip's own 5% OCV on the view's arcs, as the block's constraints set it. It reaches the clock
+# tree path and clock-to-output arcs and not the setup and hold arcs.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set view_ocv [port_figures]
+write_figures $::env(VIEWS_CHECK_DIR)/view_ocv_$::env(VIEWS_CORNER).figures $view_ocv
 
 # COMPARISON
-set file [open $::env(VIEWS_CHECK_BLOCK)]
-set block [read $file]
-close $file
-set tolerance $::env(VIEWS_CHECK_TOLERANCE)
+# A figure is optimistic where the view asks less setup or hold of an input, or gives an output
+# later in its earliest arrival or sooner in its latest, than the block does.
 set groups {input {{input setup} {input hold}} output {{output max} {output min}}}
-foreach group [concat {*}[dict values $groups]] {
-  set compared($group) 0
-  set over($group) 0
-  set worst($group) {0 -}
-}
-set supplies {}
-set missing {}
-set unread {}
-set untimed {}
-set failed {}
-dict for {name figures} $block {
-  if {$figures eq "supply"} {
-    lappend supplies $name
-    continue
+
+proc compare {block view tolerance} {
+  set result [dict create missing {} unread {} untimed {} supplies {} failed {}]
+  foreach group [concat {*}[dict values $::groups]] {
+    dict set result compared $group 0
+    dict set result over $group 0
+    dict set result worst $group {0 -}
+    dict set result optimism $group {-inf -}
   }
-  if {![dict exists $view $name]} {
-    lappend missing $name
-    continue
-  }
-  set modelled [dict get $view $name]
-  if {[join [concat [lrange $figures 1 end] [lrange $modelled 1 end]] ""] eq ""} {
-    lappend untimed $name
-    continue
-  }
-  foreach group [dict get $groups [lindex $figures 0]] pair {{1 2} {3 4}} {
-    set difference -1
-    foreach index $pair {
-      set figure [lindex $figures $index]
-      set model [lindex $modelled $index]
-      if {$figure eq "" && $model eq ""} continue
-      if {$figure eq "" || $model eq ""} {
-        lappend unread "$name $group"
-        set difference -1
-        break
+  dict for {name figures} $block {
+    if {$figures eq "supply"} {
+      dict lappend result supplies $name
+      continue
+    }
+    if {![dict exists $view $name]} {
+      dict lappend result missing $name
+      continue
+    }
+    set modelled [dict get $view $name]
+    if {[join [concat [lrange $figures 1 end] [lrange $modelled 1 end]] ""] eq ""} {
+      dict lappend result untimed $name
+      continue
+    }
+    foreach group [dict get $::groups [lindex $figures 0]] pair {{1 2} {3 4}} {
+      set difference -1
+      set optimism -inf
+      foreach index $pair {
+        set figure [lindex $figures $index]
+        set model [lindex $modelled $index]
+        if {$figure eq "" && $model eq ""} continue
+        if {$figure eq "" || $model eq ""} {
+          dict lappend result unread "$name $group"
+          set difference -1
+          break
+        }
+        set difference [expr {max($difference, abs($model - $figure))}]
+        set sign [expr {$group eq "output min" ? 1 : -1}]
+        set optimism [expr {max($optimism, $sign * ($model - $figure))}]
       }
-      set difference [expr {max($difference, abs($model - $figure))}]
-    }
-    if {$difference < 0} continue
-    incr compared($group)
-    if {$difference >= [lindex $worst($group) 0]} {
-      set worst($group) [list $difference $name]
-    }
-    if {$difference > $tolerance} {
-      incr over($group)
-      lappend failed [list $difference $name $group]
+      if {$difference < 0} continue
+      dict set result compared $group [expr {[dict get $result compared $group] + 1}]
+      if {$difference >= [lindex [dict get $result worst $group] 0]} {
+        dict set result worst $group [list $difference $name]
+      }
+      if {$optimism >= [lindex [dict get $result optimism $group] 0]} {
+        dict set result optimism $group [list $optimism $name]
+      }
+      if {$difference > $tolerance || $optimism > $::env(VIEWS_CHECK_OPTIMISM)} {
+        dict set result over $group [expr {[dict get $result over $group] + 1}]
+        dict lappend result failed [list $difference $optimism $name $group]
+      }
     }
   }
-}
-foreach name [dict keys $view] {
-  if {![dict exists $block $name]} {
-    lappend missing "$name (not a port of the block)"
+  foreach name [dict keys $view] {
+    if {![dict exists $block $name]} {
+      dict lappend result missing "$name (not a port of the block)"
+    }
   }
+  return $result
 }
 
+proc report {title result tolerance} {
+  puts $title
+  puts [format "%-14s %6s %6s %16s  %-16s %15s  %s" figure ports over "worst diff (ps)" port \
+    "optimism (ps)" port]
+  foreach group [concat {*}[dict values $::groups]] {
+    lassign [dict get $result worst $group] difference port
+    lassign [dict get $result optimism $group] optimism optimistic
+    puts [format "%-14s %6d %6d %16.1f  %-16s %15.1f  %s" $group [dict get $result compared $group] \
+      [dict get $result over $group] $difference $port $optimism $optimistic]
+  }
+  foreach item [concat [lrange [dict get $result missing] 0 9] [lrange [dict get $result unread] 0 9]] {
+    puts "  $item"
+  }
+  foreach group [concat {*}[dict values $::groups]] {
+    set listed [lsearch -all -inline -exact -index 3 [dict get $result failed] $group]
+    foreach item [lrange [lsort -real -decreasing -index 0 $listed] 0 2] {
+      lassign $item difference optimism name group
+      puts [format "  %s %s off by %.1f ps, optimistic by %.1f ps" $name $group $difference $optimism]
+    }
+  }
+  set failures {}
+  foreach {key text} {missing "ports missing" unread "figures unread"} {
+    if {[llength [dict get $result $key]]} {
+      lappend failures "[llength [dict get $result $key]] $text"
+    }
+  }
+  set count [llength [dict get $result failed]]
+  if {$count && $tolerance == inf} {
+    lappend failures "$count figures optimistic by more than $::env(VIEWS_CHECK_OPTIMISM) ps"
+  } elseif {$count} {
+    lappend failures "$count figures off by more than $tolerance ps or optimistic by more than\
+      $::env(VIEWS_CHECK_OPTIMISM) ps"
+  }
+  return $failures
+}
+
+set block [read_figures $::env(VIEWS_CHECK_BLOCK)]
+set tolerance $::env(VIEWS_CHECK_TOLERANCE)
+set plain [compare $block $view $tolerance]
+set with_ocv [compare $block $view_ocv inf]
+
 # REPORT
-puts "Liberty views $::env(VIEWS_LIB) (max) and $::env(VIEWS_LIB_MIN) (min) against the routed block at the $::env(VIEWS_CORNER) corner"
+puts "Liberty views $::env(VIEWS_LIB) (max) and $::env(VIEWS_LIB_MIN) (min) against the routed block\
+  with its derates at the $::env(VIEWS_CORNER) corner"
 puts "Outputs loaded with 10 fF, inputs driven with a 60 ps slew, tolerance $tolerance ps"
-puts [format "%-14s %6s %6s %16s  %s" figure ports over "worst diff (ps)" port]
-foreach group [concat {*}[dict values $groups]] {
-  lassign $worst($group) difference port
-  puts [format "%-14s %6d %6d %16.1f  %s" $group $compared($group) $over($group) $difference $port]
-}
-puts "Supply ports, not compared: [join $supplies {, }]"
-puts "Untimed in the block and in the view: [join $untimed {, }]"
-foreach item [concat [lrange $missing 0 9] [lrange $unread 0 9]] {
-  puts "  $item"
-}
-foreach item [lrange [lsort -real -decreasing -index 0 $failed] 0 9] {
-  lassign $item difference name group
-  puts [format "  %s %s off by %.1f ps" $name $group $difference]
-}
-set failures {}
-if {[llength $missing]} {
-  lappend failures "[llength $missing] ports missing"
-}
-if {[llength $unread]} {
-  lappend failures "[llength $unread] figures unread"
-}
-if {[llength $failed]} {
-  lappend failures "[llength $failed] figures off by more than $tolerance ps"
+puts "Supply ports, not compared: [join [dict get $plain supplies] {, }]"
+puts "Untimed in the block and in the view: [join [dict get $plain untimed] {, }]"
+set failures [report "View without derates" $plain $tolerance]
+foreach failure [report "View with 5% OCV, optimism only" $with_ocv inf] {
+  lappend failures "with OCV: $failure"
 }
 if {[llength $failures]} {
   puts "FAIL $::env(VIEWS_CORNER): [join $failures {, }]"

@@ -1,32 +1,21 @@
 import re
 import sys
 
-
-def group_end(text, start):
-    depth = 0
-    for index in range(text.index("{", start), len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return index + 1
-    raise ValueError("unbalanced group at offset %d" % start)
+from liberty_groups import group_end, pins, timing_type
 
 
 def output_arcs(text):
     arcs = {}
-    for pin in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
-        end = group_end(text, pin.start())
-        body = text[pin.start():end]
+    for start, end, pin in pins(text):
+        body = text[start:end]
         if not re.search(r"direction\s*:\s*output;", body):
             continue
         found = []
         for timing in re.finditer(r"timing\(\)\s*\{", body):
             arc_end = group_end(body, timing.start())
             arc = body[timing.start():arc_end]
-            if re.search(r"timing_type\s*:\s*(rising|falling)_edge;", arc):
-                found.append((pin.start() + timing.start(), pin.start() + arc_end, arc))
+            if timing_type(arc) in ("rising_edge", "falling_edge"):
+                found.append((start + timing.start(), start + arc_end, arc))
         arcs[pin.group(1)] = found
     return arcs
 

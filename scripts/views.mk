@@ -58,8 +58,16 @@ $(VIEWS_SPEF_FILES): $(VIEWS_DIR)/capua_iq_%.spef: $(VIEWS_ODB) scripts/view_spe
 	  $(VIEWS_OPENROAD) -log $(@D)/logs/spef_$*.log scripts/view_spef.tcl
 	mv $@.part $@
 
+# TIMING MODELS
+# write_timing_model sets the derates aside, so the models are written to VIEWS_RAW_DIR first and
+# every setup, hold and clock-to-output table is then shifted by its port's difference between the
+# block with its derates and the raw model, both timed as in the view check below.
+VIEWS_RAW_DIR ?= $(BUILD)/views_raw
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_STA = sta -no_init -no_splash -exit
+
 # One session a corner, with only that corner's libraries loaded.
-$(VIEWS_DIR)/capua_iq_slow.lib $(VIEWS_DIR)/capua_iq_fast.lib: $(VIEWS_DIR)/capua_iq_%.lib: \
+$(VIEWS_RAW_DIR)/capua_iq_slow.lib $(VIEWS_RAW_DIR)/capua_iq_fast.lib: $(VIEWS_RAW_DIR)/capua_iq_%.lib: \
   $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) sdc/capua_iq_func.sdc scripts/view_lib.tcl
 	mkdir -p $(@D)/logs
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< \
@@ -86,15 +94,44 @@ $(VIEWS_LOW_CAP_DIR)/%/libs:
 	done
 	mv $@.part $@
 
-$(VIEWS_DIR)/capua_iq_slow_min.lib $(VIEWS_DIR)/capua_iq_fast_min.lib: $(VIEWS_DIR)/capua_iq_%_min.lib: \
-  $(VIEWS_DIR)/capua_iq_%.lib $(VIEWS_LOW_CAP_DIR)/%/libs $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) \
-  sdc/capua_iq_func.sdc scripts/view_lib.tcl scripts/view_lib_min.py
+$(VIEWS_RAW_DIR)/capua_iq_slow_min.lib $(VIEWS_RAW_DIR)/capua_iq_fast_min.lib: $(VIEWS_RAW_DIR)/capua_iq_%_min.lib: \
+  $(VIEWS_RAW_DIR)/capua_iq_%.lib $(VIEWS_LOW_CAP_DIR)/%/libs $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) \
+  sdc/capua_iq_func.sdc scripts/view_lib.tcl scripts/view_lib_min.py scripts/liberty_groups.py
 	mkdir -p $(@D)/logs
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$$(cat $(VIEWS_LOW_CAP_DIR)/$*/libs)" \
 	  VIEWS_SPEF=$(VIEWS_DIR)/capua_iq_$*.spef VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc \
 	  VIEWS_LIB=$(VIEWS_LOW_CAP_DIR)/$*/capua_iq_$*_low_cap.lib \
 	  $(VIEWS_OPENROAD) -log $(@D)/logs/lib_$*_low_cap.log scripts/view_lib.tcl
 	python3 scripts/view_lib_min.py $< $(VIEWS_LOW_CAP_DIR)/$*/capua_iq_$*_low_cap.lib $@.part capua_iq_$*_min
+	mv $@.part $@
+
+# OCV SHIFT
+# The block's figures come from an OpenROAD session of their own and are kept for the check.
+$(VIEWS_CHECK_DIR)/block_%.figures: $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) sdc/capua_iq_func.sdc scripts/view_lib_check.tcl
+	mkdir -p $(@D)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< \
+	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc VIEWS_CHECK_BLOCK=$@ \
+	  $(VIEWS_OPENROAD) -log $(@D)/block_$*.log scripts/view_lib_check.tcl
+
+$(VIEWS_RAW_DIR)/view_%.figures: $(VIEWS_RAW_DIR)/capua_iq_%.lib $(VIEWS_RAW_DIR)/capua_iq_%_min.lib \
+  scripts/view_lib_check.tcl
+	VIEWS_LIB=$< VIEWS_LIB_MIN=$(VIEWS_RAW_DIR)/capua_iq_$*_min.lib VIEWS_CORNER=$* \
+	  VIEWS_CHECK_DIR=$(VIEWS_RAW_DIR) VIEWS_FIGURES=$@ $(VIEWS_STA) scripts/view_lib_check.tcl
+
+$(VIEWS_DIR)/capua_iq_slow.lib $(VIEWS_DIR)/capua_iq_fast.lib: $(VIEWS_DIR)/capua_iq_%.lib: \
+  $(VIEWS_RAW_DIR)/capua_iq_%.lib $(VIEWS_CHECK_DIR)/block_%.figures $(VIEWS_RAW_DIR)/view_%.figures \
+  scripts/view_lib_ocv.py scripts/liberty_groups.py
+	python3 scripts/view_lib_ocv.py $(VIEWS_CHECK_DIR)/block_$*.figures $(VIEWS_RAW_DIR)/view_$*.figures \
+	  max $< $@.part > $(VIEWS_RAW_DIR)/shift_$*.txt
+	cat $(VIEWS_RAW_DIR)/shift_$*.txt
+	mv $@.part $@
+
+$(VIEWS_DIR)/capua_iq_slow_min.lib $(VIEWS_DIR)/capua_iq_fast_min.lib: $(VIEWS_DIR)/capua_iq_%_min.lib: \
+  $(VIEWS_RAW_DIR)/capua_iq_%_min.lib $(VIEWS_CHECK_DIR)/block_%.figures $(VIEWS_RAW_DIR)/view_%.figures \
+  scripts/view_lib_ocv.py scripts/liberty_groups.py
+	python3 scripts/view_lib_ocv.py $(VIEWS_CHECK_DIR)/block_$*.figures $(VIEWS_RAW_DIR)/view_$*.figures \
+	  min $< $@.part > $(VIEWS_RAW_DIR)/shift_$*_min.txt
+	cat $(VIEWS_RAW_DIR)/shift_$*_min.txt
 	mv $@.part $@
 
 $(VIEWS_SDC_FILES): $(VIEWS_DIR)/capua_iq_%.sdc: sdc/capua_iq_%.sdc $(VIEWS_SPEF_FILES) $(VIEWS_ODB) scripts/view_sdc.tcl
@@ -107,35 +144,37 @@ $(VIEWS_SDC_FILES): $(VIEWS_DIR)/capua_iq_%.sdc: sdc/capua_iq_%.sdc $(VIEWS_SPEF
 
 # TIMING VIEW CHECK
 # Each Liberty view is read back into OpenSTA and compared port by port with the routed block at its
-# corner. The block's figures come from an OpenROAD session of their own and are kept for reuse.
-VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+# corner, which keeps its derates. It fails on a figure more than VIEWS_CHECK_TOLERANCE off, and on
+# a view more than VIEWS_CHECK_OPTIMISM optimistic, read as it is and with the chip's 5% OCV.
 VIEWS_CHECK_TOLERANCE = 5
-VIEWS_STA = sta -no_init -no_splash -exit
+VIEWS_CHECK_OPTIMISM = 0.1
 
 views-check: views-check-slow views-check-fast
-
-$(VIEWS_CHECK_DIR)/block_%.figures: $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) sdc/capua_iq_func.sdc scripts/view_lib_check.tcl
-	mkdir -p $(@D)
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< \
-	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc VIEWS_CHECK_BLOCK=$@ \
-	  $(VIEWS_OPENROAD) -log $(@D)/block_$*.log scripts/view_lib_check.tcl
 
 views-check-slow views-check-fast: views-check-%: $(VIEWS_CHECK_DIR)/block_%.figures $(VIEWS_DIR)/capua_iq_%.lib \
   $(VIEWS_DIR)/capua_iq_%_min.lib
 	VIEWS_LIB=$(VIEWS_DIR)/capua_iq_$*.lib VIEWS_LIB_MIN=$(VIEWS_DIR)/capua_iq_$*_min.lib VIEWS_CORNER=$* \
-	  VIEWS_CHECK_BLOCK=$< VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
-	  VIEWS_CHECK_TOLERANCE=$(VIEWS_CHECK_TOLERANCE) $(VIEWS_STA) scripts/view_lib_check.tcl
+	  VIEWS_CHECK_BLOCK=$< VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_CHECK_TOLERANCE=$(VIEWS_CHECK_TOLERANCE) \
+	  VIEWS_CHECK_OPTIMISM=$(VIEWS_CHECK_OPTIMISM) $(VIEWS_STA) scripts/view_lib_check.tcl
 
-# A copy of the slow view whose setup arc from clk to wb_tag[3] is 20 ps later must fail on that port.
+# Two views that must fail at SS: a copy of the view whose setup arc from clk to wb_tag[3] is 20 ps
+# later, and the raw models as write_timing_model gives them, without the OCV shift.
 VIEWS_CHECK_EDIT = s/(pin\("wb_tag\[3\]"\)\s*\{(?:(?!pin\().)*?setup_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\(")([-.0-9]+)/$$1 . ($$2 + 20)/se
 views-check-test: $(VIEWS_CHECK_DIR)/block_slow.figures $(VIEWS_DIR)/capua_iq_slow.lib \
-  $(VIEWS_DIR)/capua_iq_slow_min.lib
-	mkdir -p $(VIEWS_CHECK_DIR)/test
+  $(VIEWS_DIR)/capua_iq_slow_min.lib $(VIEWS_RAW_DIR)/capua_iq_slow.lib $(VIEWS_RAW_DIR)/capua_iq_slow_min.lib
+	mkdir -p $(VIEWS_CHECK_DIR)/test $(VIEWS_CHECK_DIR)/test_raw
 	perl -0pe '$(VIEWS_CHECK_EDIT) or die "no setup arc on wb_tag[3]\n"' \
 	  $(VIEWS_DIR)/capua_iq_slow.lib > $(VIEWS_CHECK_DIR)/test/capua_iq_slow.lib
 	VIEWS_LIB=$(VIEWS_CHECK_DIR)/test/capua_iq_slow.lib VIEWS_LIB_MIN=$(VIEWS_DIR)/capua_iq_slow_min.lib \
-	  VIEWS_CORNER=slow VIEWS_CHECK_BLOCK=$< \
-	  VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/test VIEWS_CHECK_TOLERANCE=$(VIEWS_CHECK_TOLERANCE) \
+	  VIEWS_CORNER=slow VIEWS_CHECK_BLOCK=$< VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/test \
+	  VIEWS_CHECK_TOLERANCE=$(VIEWS_CHECK_TOLERANCE) VIEWS_CHECK_OPTIMISM=$(VIEWS_CHECK_OPTIMISM) \
 	  $(VIEWS_STA) scripts/view_lib_check.tcl > $(VIEWS_CHECK_DIR)/test/check.txt; \
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/test/check.txt; test $$status -ne 0
-	grep -q "^input setup  *[0-9]*  *1  *20\.0  wb_tag\[3\]$$" $(VIEWS_CHECK_DIR)/test/check.txt
+	grep -q "^  wb_tag\[3\] input setup off by 20\.0 ps" $(VIEWS_CHECK_DIR)/test/check.txt
+	VIEWS_LIB=$(VIEWS_RAW_DIR)/capua_iq_slow.lib VIEWS_LIB_MIN=$(VIEWS_RAW_DIR)/capua_iq_slow_min.lib \
+	  VIEWS_CORNER=slow VIEWS_CHECK_BLOCK=$< VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/test_raw \
+	  VIEWS_CHECK_TOLERANCE=$(VIEWS_CHECK_TOLERANCE) VIEWS_CHECK_OPTIMISM=$(VIEWS_CHECK_OPTIMISM) \
+	  $(VIEWS_STA) scripts/view_lib_check.tcl > $(VIEWS_CHECK_DIR)/test_raw/check.txt; \
+	  status=$$?; cat $(VIEWS_CHECK_DIR)/test_raw/check.txt; test $$status -ne 0
+	grep -q "^  [^ ]* input \(setup\|hold\) off by [0-9.]* ps, optimistic by [1-9]" \
+	  $(VIEWS_CHECK_DIR)/test_raw/check.txt
