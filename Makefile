@@ -8,7 +8,7 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 
 export NUM_CORES
 
-.PHONY: all lint function coverage four-state entries bench model formal synth floorplan place cts route eco finish global-place early check-floorplan picture check-layout macro-libs signoff ci clean
+.PHONY: all lint function coverage four-state entries bench model formal synth floorplan place cts route eco finish global-place early check-floorplan picture check-layout clock-pair clock-pair-slow clock-pair-fast macro-libs signoff ci clean
 
 all: place
 
@@ -58,6 +58,16 @@ check-layout:
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl \
 	  RUN_LOG_NAME_STEM=check_layout
+
+# Crossing slack between clk and aclk and the register file checks on the final database, a session
+# for each corner
+clock-pair: clock-pair-slow clock-pair-fast
+
+clock-pair-slow clock-pair-fast: clock-pair-%: views-spef
+	mkdir -p $(BUILD)/clock_pair
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(VIEWS_DIR)/capua_iq_$*.spef \
+	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc CLOCK_PAIR_REPORT=$(BUILD)/clock_pair/$*.rpt \
+	  $(VIEWS_OPENROAD) -log $(BUILD)/clock_pair/$*.log scripts/clock_pair.tcl
 
 # SIGN-OFF
 # Register file views for sign-off's power, with the power that the requirements assume

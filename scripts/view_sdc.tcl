@@ -28,3 +28,14 @@ close $file
 if {![regexp "set_case_analysis $scan_en \[^\n\]*scan_en" $written]} {
   error "$::env(VIEWS_SDC) does not hold scan_en at $scan_en"
 }
+
+# REGISTER FILE DERATES
+foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
+  foreach type {cell_delay cell_check} {
+    foreach side {early late} {
+      if {![regexp "set_timing_derate -$type -$side \[0-9.\]+ \[^\n\]*$macro" $written]} {
+        error "$::env(VIEWS_SDC) has no $side $type derate on $macro"
+      }
+    }
+  }
+}
