@@ -25,3 +25,14 @@ def pins(text):
 def timing_type(arc):
     found = re.search(r"timing_type\s*:\s*(\w+)\s*;", arc)
     return found.group(1) if found else None
+
+
+def spliced(text, replacements):
+    pieces = []
+    position = 0
+    for start, end, replacement in sorted(replacements):
+        pieces.append(text[position:start])
+        pieces.append(replacement)
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces)

@@ -45,6 +45,7 @@ step entries bash scripts/entries_sim.sh --out "$BUILD/entries"
 # Here rather than in make views, so that a view that reads back wrong is listed with the other misses.
 # Both corners run even when the first one fails.
 step views_check make --no-print-directory -k views-check BUILD="$BUILD"
+step views_check_test make --no-print-directory views-check-test BUILD="$BUILD"
 step clock_pair make --no-print-directory -k clock-pair BUILD="$BUILD"
 
 echo "$passed passed, $failed failed"

@@ -1,7 +1,7 @@
 import re
 import sys
 
-from liberty_groups import group_end, pins, timing_type
+from liberty_groups import group_end, pins, spliced, timing_type
 
 
 def output_arcs(text):
@@ -41,14 +41,7 @@ for name, arcs in view_arcs.items():
             sys.exit("output %s has its arcs from other clocks in the two views" % name)
         replacements.append((start, end, other))
 
-text = []
-position = 0
-for start, end, arc in sorted(replacements):
-    text.append(view[position:start])
-    text.append(arc)
-    position = end
-text.append(view[position:])
-text = "".join(text)
+text = spliced(view, replacements)
 text, count = re.subn(r"^library \(\S+\)", "library (%s)" % library, text, count=1, flags=re.M)
 if count != 1:
     sys.exit("no library group in %s" % view_path)

@@ -2,7 +2,7 @@ import re
 import statistics
 import sys
 
-from liberty_groups import groups, pins, timing_type
+from liberty_groups import groups, pins, spliced, timing_type
 
 # Figure index by port direction, timing type and table
 TABLES = {
@@ -95,14 +95,7 @@ for name, (direction, figures) in block.items():
             if figures[index] is not None and name not in shifts.get((direction, kind), {}):
                 sys.exit("%s: %s %s figure without an arc in %s" % (name, direction, kind, input_path))
 
-pieces = []
-position = 0
-for start, end, table in sorted(edits):
-    pieces.append(text[position:start])
-    pieces.append(table)
-    position = end
-pieces.append(text[position:])
-open(output_path, "w").write("".join(pieces))
+open(output_path, "w").write(spliced(text, edits))
 
 # REPORT
 print("%s: %d tables of %s shifted by the block's derated figures from %s"
