@@ -31,11 +31,9 @@ if {![regexp "set_case_analysis $scan_en \[^\n\]*scan_en" $written]} {
 
 # REGISTER FILE DERATES
 foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
-  foreach type {cell_delay cell_check} {
-    foreach side {early late} {
-      if {![regexp "set_timing_derate -$type -$side \[0-9.\]+ \[^\n\]*$macro" $written]} {
-        error "$::env(VIEWS_SDC) has no $side $type derate on $macro"
-      }
+  foreach {type side} {cell_delay early cell_delay late cell_check late} {
+    if {![regexp "set_timing_derate -$type -$side \[0-9.\]+ \[^\n\]*$macro" $written]} {
+      error "$::env(VIEWS_SDC) has no $side $type derate on $macro"
     }
   }
 }

@@ -52,10 +52,10 @@ switch $role {
 set_timing_derate -cell_delay -late $macro_late [get_lib_cells */fakeregfile*]
 set_timing_derate -cell_delay -early $macro_early [get_lib_cells */fakeregfile*]
 
-# OpenSTA scales setup checks by the late figure and hold checks by the early one, so the 50 ps of
-# the view become 75.5 ps of setup at SS and 34.9 ps of hold at FF.
+# Setup checks take the late figure, so the 50 ps of the view become 75.5 ps at SS. Hold checks keep
+# the 50 ps, because the early figure would lower them to 34.9 ps at FF, where hold is checked, and a
+# derate that eases a check is not accepted.
 set_timing_derate -cell_check -late $macro_late [get_lib_cells */fakeregfile*]
-set_timing_derate -cell_check -early $macro_early [get_lib_cells */fakeregfile*]
 
 # PORT BUDGETS
 # 4 ns each way in shift, counted from the mean clock arrival at the registers.
