@@ -718,3 +718,60 @@ and the hand-off views.
        +3.2 ps, SLVT share 11.2%; sign-off: hold +3.3 ps at FF in both
        modes, setup +4.4 ps at SS; the tenth full pass
        (``runs/tenth_full_pass.rst``): SIGNOFF PASS
+
+Release 1.1 review
+==================
+
+Four faults were found in release 1.1, one each in the RTL, the constraints,
+the timing views and the integration notes. All four fixes went into one new
+layout, the eleventh full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - B and R pending, ``aresetn`` sampled low first at edge j. Both valids
+       stayed 1 after j and fell only after j + 1, half of a minimum reset. A
+       write performed at j, or a read accepted at j, raised its valid after
+       j. The AXI protocol asks for both valids low during reset.
+     - serious
+     - the ``bvalid`` and ``rvalid`` flops take the ``aresetn`` pin, as the
+       ready flops do through their blocking term
+     - ``axi_reset`` (``responses_at_aresetn``, three cases): 30 errors on
+       the release 1.1 RTL, passes now
+   * - R-2
+     - The register file derates reached only delay arcs, so setup and hold
+       checks kept the view's 50 ps at every corner. Setup into a predictor
+       address or a payload write was up to 25.5 ps optimistic at SS.
+     - serious
+     - setup checks take the late macro derate in both modes (75.5 ps at
+       SS). Hold checks keep 50 ps, because the flop ratio would lower them
+       at FF and sign-off accepts no derate that eases a check.
+     - eleventh full pass (``make clock-pair``): library setup time 75.5 ps at
+       SS and 55.0 ps at FF at the register files, worst setup into them
+       +43.3 ps at SS; sign-off's constraints check passes
+   * - R-3
+     - ``write_timing_model`` sets derates aside, so the models asked up to
+       tens of ps less setup and hold at the inputs than the block with its
+       OCV, and the views check hid it by unsetting the block's derates.
+     - serious
+     - each model is shifted port by port by the block's derated figures,
+       and the check compares with the derated block, also with the chip's
+       OCV on the models, failing on any optimistic figure
+     - views check on the eleventh full pass: passes at SS and FF;
+       ``views-check-test`` fails the raw models as required
+   * - R-4
+     - The notes gave no bound on the skew between ``clk`` and ``aclk`` at
+       the pins, although the crossings are inside the block and ``aclk`` is
+       divided upstream.
+     - moderate
+     - the bounds in each sign at SS and FF, from the crossing slack
+       (integration notes, section Clocks)
+     - ``make clock-pair`` on the eleventh full pass: 80.8 and 83.9 ps at SS,
+       53.7 and 12.4 ps at FF

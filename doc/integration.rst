@@ -68,10 +68,38 @@ Clocks
 
 ``aclk`` must rise with every other rising edge of ``clk``. Both clocks are
 timed as one synchronous pair from the same source edges, and every crossing
-between them is a single-cycle path of ``clk``, so the chip must balance the two
-trees against each other. Nothing in the block is asynchronous. In scan shift
-both clocks run at 100 MHz with the same edges, so the chip must then clock
-``aclk`` like ``clk``.
+between them is a single-cycle path of ``clk``. Nothing in the block is
+asynchronous. In scan shift both clocks run at 100 MHz with the same edges, so
+the chip must then clock ``aclk`` like ``clk``.
+
+The crossings are paths between registers inside the block: the counter clear
+toggle and mask and the configuration bits into ``clk``, the core reset stages
+into the AXI ready flops, and the counter values into the read data. No timing
+model carries them, so the chip must hold the skew between the ``clk`` and
+``aclk`` pins within the bounds below. They are the worst setup and hold slack
+of those paths in ``func`` on the routed database (``make clock-pair``),
+with the block's OCV and uncertainty already taken. A later ``aclk`` eats the
+hold slack into ``aclk`` and the setup slack out of it, and an earlier one the
+opposite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - ``aclk`` later than ``clk`` by at most
+     - ``aclk`` earlier than ``clk`` by at most
+   * - SS
+     - 80.8 ps
+     - 83.9 ps
+   * - FF
+     - 53.7 ps
+     - 12.4 ps
+
+The figures are from the eleventh full pass (commit 5552866), which is not a
+release. At FF a later ``aclk`` is bounded by the counter values into the read
+data (hold 53.7 ps) and an earlier one by the lockup latch into the first
+``clk`` flop of its scan chain (hold 12.4 ps).
 
 The constraints use 35 ps setup and 8 ps hold uncertainty and 5% OCV on cells,
 nets and clock. The clock trees of the block are built and propagated in every
@@ -249,12 +277,26 @@ file.
   be counted into every arc of the model. The tool is meant to set port loads
   aside, but it kept them once the port budgets had timed the block, and each
   clock-to-output table then counted its load twice.
-* The models carry no derate, because ``write_timing_model`` sets the derates
-  of the constraints aside, the register file derates included. The chip's OCV
-  on the clock-to-output arcs stands in for the block's own, but it does not
-  reach the setup and hold arcs. Timed with its own 5% OCV, the block needs on
-  average 23 ps more setup and hold at its inputs than its model gives at SS
-  (53 ps at most) and 15 ps more at FF (34 ps at most).
+* ``write_timing_model`` sets the derates of the constraints aside, the
+  register file derates included. Each model is therefore written raw and then
+  shifted port by port (``scripts/view_lib_ocv.py``). The block is timed with
+  its 5% OCV and register file derates, the raw model as the chip reads it, and
+  every setup, hold and clock-to-output table of a port is moved by the
+  difference at that port and edge. Read without derates, the models then give
+  the block's own figures. A chip that adds its OCV to the models counts it a
+  second time on the clock and output arcs, which is pessimistic, and not on
+  the setup and hold arcs, which it does not reach. On the release database
+  the shift was 23.9 ps of setup (55.3 ps at most, on ``disp_pc_index[58]``) and 21.2 ps of
+  hold (30.0 ps at most) on average at the inputs at SS, 23.3 ps later on the
+  latest and 20.8 ps sooner on the earliest clock-to-output. At FF it was
+  13.8 ps and 13.2 ps at the inputs (28.9 ps and 18.1 ps at most), 14.4 ps and
+  12.5 ps at the outputs. These figures are from the eleventh full pass
+  (commit 5552866), which is not a release. The views of release 1.1 were
+  written without the shift.
+* The shift is measured with a 60 ps input slew and a 10 fF load and applied to
+  the whole table, so a clock-to-output arc at a much larger load carries less
+  of the block's OCV than it should. The setup and hold arcs are single
+  values and are exact.
 * ``write_timing_model`` writes a single clock-to-output arc per output, the
   latest arrival. The kit gives each input pin a capacitance range, and the
   earliest arrivals are timed on its low end, up to 34 ps sooner at SS and
@@ -274,7 +316,8 @@ file.
   final database with both corners loaded. They are self-contained, with the
   reference registers resolved, and ``capua_iq_func.sdc`` holds ``scan_en`` at 0.
   One file serves both corners, so its macro derates are 1.510 late and 0.698
-  early.
+  early on delays and 1.510 on setup checks. Hold checks on the register files
+  keep the 50 ps of their typical view.
 
 Timing model check
 ------------------
@@ -285,34 +328,27 @@ checks. The model is placed as a cell in a small wrapper netlist and timed in
 OpenSTA with propagated clocks, because with ideal clocks OpenSTA takes the
 clock tree path arcs off every arc of the model. The block is timed from the
 same database, the corner's SPEF and the functional constraints as the model
-was written, but without derates and uncertainty, which the model does not
-carry either. On both sides every port gets a zero delay on its clock and every
+was written, with its derates and without uncertainty, which the chip adds
+itself. On both sides every port gets a zero delay on its clock and every
 output a 10 fF load, and the check compares, for each port and edge:
 
 * at an input, the setup and hold requirement at the port against its clock
   port;
 * at an output, the latest and the earliest delay from the clock port.
 
-The check fails when a figure differs by more than 5 ps, and when a port or a
-figure is found on one side only. The models' setup and hold arcs are single
-values, so they must agree exactly, and the input slew (60 ps in the wrapper)
-does not enter them. A clock-to-output arc is a table of the driving cell's
-delay over load, read at the 10 fF plus the port's own wire, which the model
-gives as the pin capacitance. Between the table's points at 5.76 and 11.52 fF
-the delay is straight to within 0.1 ps, but the table leaves out the wire's
-resistance. The tolerance admits port wires up to about 5 fF: in this block
-those under 1 fF agree within 1.3 ps and those under 5 fF within 4.5 ps. A
-longer port wire fails the check, because the model can't follow that wire's
-response to the chip's load. From 7391bdf the flow puts every output buffer on
-its pin, and no port wire was longer than 13.7 um at global routing in the
-trial of that change, where every latest clock-to-output agreed within 2.1 ps.
-The views of release 1.0 come from an earlier commit and still have the long
-port wires. On the eighth full pass (7ed64f8, not a release), the first routed
-run with the buffers on their pins, every latest clock-to-output agreed with
-its view within 3.1 ps at SS and 2.5 ps at FF, and the earliest arrival was up
-to 33.8 ps at SS and 21.0 ps at FF sooner than the single arc. Read with the min
-model written from the same database, the earliest arrivals at SS agree within
-3.1 ps on all 656 outputs.
+The check fails when a figure differs by more than 5 ps, when the model is
+more than 0.1 ps optimistic (less setup or hold at an input, a later earliest
+or a sooner latest arrival at an output), and when a port or a figure is found
+on one side only. It then reads the models a second time with the chip's 5% OCV
+and fails on any optimistic figure there. ``make views-check-test`` requires
+the check to fail on a model with one setup arc 20 ps late and on the raw
+models before the shift. The shift is measured under the check's own
+conditions, so the shifted models agree with the block to within rounding, and
+the check proves that every port was found, timed and shifted. A
+clock-to-output arc is a table of the driving cell's delay over load, and it
+leaves out the resistance of the port's own wire, which is why the flow puts
+every output buffer on its pin. The shifts of each corner are summed up in
+``build/views_raw/shift_<corner>.txt`` and ``shift_<corner>_min.txt``.
 
 Status
 ======
@@ -321,7 +357,10 @@ These figures are those of release 1.1: the views were written by ``make
 signoff`` from the routed database of the tenth full pass (commit 172f8d3), and
 the figures come from the sign-off run on that database, which gives SIGNOFF
 PASS. The block is not signed off, because the layout report still misses the
-clock trunk rule. Misses stand in ``signoff/pending`` with their figures.
+clock trunk rule. Misses stand in ``signoff/pending`` with their figures. The
+eleventh full pass, with the AXI reset fix, the setup derate on the register
+files and the shifted models, is not a release: its sign-off misses setup and
+hold by a few ps (``runs/eleventh_full_pass.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -686,6 +686,18 @@ second column.
      - 0 router markers; DRC deck 0 violations on its windows; LVS passes; SIGNOFF PASS
      - 13,832.6
      - tenth_full_pass.rst
+   * - eleventh-full-pass
+     - clean clone of 5552866, ``make signoff NUM_CORES=14 RECORD=1`` in one piece
+     - sign-off and own checks
+     - 12
+     - 87,901 after synthesis, 101,613 routed
+     - -5.8 (sign-off)
+     - -0.011
+     - -3.0 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF FAIL (slack), scan shift fails on a missing SLVT clock gate model
+     - 13,934
+     - eleventh_full_pass.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the tenth full

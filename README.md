@@ -29,6 +29,15 @@ they are timed on (C-24), resistance-aware global routing of the most critical
 tenth of the nets (C-25) and hold swaps in the ECO (C-26). Release 1.0 was the
 seventh full pass (`runs/seventh_full_pass.rst`).
 
+The eleventh full pass (`runs/eleventh_full_pass.rst`, a clean clone of
+5552866 run in one piece) carries the AXI valids that fall at the first
+`aresetn` sample, the setup derate on the register file checks, timing models
+shifted by the block's own derates and the clock pair report. It is not a
+release: sign-off misses setup at SS by 5.8 ps and hold at FF by 3.0 ps on two
+endpoints each, and the scan shift simulation lacks a model of the SLVT clock
+gate that the ECO swapped in (`signoff/pending`). The table below stays that
+of release 1.1.
+
 The design is **not signed off**: of the own checks, the layout report misses
 the clock trunk rule. 73.4% of the trunk wire is on M6 and M7 (3.6% on the
 eighth pass), against a rule of all of it, and the row stays in
@@ -167,8 +176,8 @@ threshold voltage swaps on the routed database (`flow/eco_extract.tcl`
 extracts the wires in a session of its own, `flow/eco.tcl` swaps) before
 finishing, writes the hand-off views
 into `build/views/` (GDS, LEF abstract with the reserved tracks open, Liberty
-at SS and FF with a min model for each, netlist, SPEF per corner, SDC per
-mode), and runs
+at SS and FF with a min model for each, shifted by the block's own derates at
+each port, netlist, SPEF per corner, SDC per mode), and runs
 `scripts/signoff.sh`: the register file views for power
 (`scripts/macro_libs.sh`, the kit's Liberty without its clock pin energy, so
 that the power and IR checks count the 1.2 mW and 0.6 mW per macro that the
@@ -178,13 +187,17 @@ netlist (`scripts/scan_shift_sim.sh`), the layout report on the three layout
 rules, outline, pin sides, macro orientation, SLVT share, skew and insertion
 delay (`scripts/check_layout.tcl`), the four-state simulation in Icarus
 (`scripts/xcheck_sim.sh`), the simulation at 12 and 24 entries of review
-case DR-9 (`scripts/entries_sim.sh`), the DR-10 proof and the read-back of
-the Liberty views against the routed block at SS and FF
-(`scripts/view_lib_check.tcl`, `make views-check`). Each was seen to fail on a
-bad input (`make views-check-test` for the views).
+case DR-9 (`scripts/entries_sim.sh`), the DR-10 proof, the read-back of
+the Liberty views against the routed block with its derates at SS and FF
+(`scripts/view_lib_check.tcl`, `make views-check`), and the clock pair report
+(`scripts/clock_pair.tcl`, `make clock-pair`): the skew between `clk` and
+`aclk` that the crossings allow, and the derated check times at the register
+files. Each check was seen to fail on a bad input (`make views-check-test` for
+the views, which sign-off also runs).
 
 Other targets: `make lint`, `make bench`, `make coverage`, `make
 four-state`, `make entries`, `make formal`, `make model` (Murphi, outside CI),
 `make macro-libs`, `make synth`,
 `make floorplan`, `make global-place`, `make place`, `make cts`, `make route`,
-`make eco`, `make finish`, `make views`, `make views-check`, `make check-layout`, `make picture`. `build/` holds every result and may be a link to a cache folder.
+`make eco`, `make finish`, `make views`, `make views-check`, `make clock-pair`,
+`make check-layout`, `make picture`. `build/` holds every result and may be a link to a cache folder.
