@@ -116,7 +116,12 @@ yosys -q -p "$reads write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 
 # Physical-only cells have no ports in the netlist
 grep -E '^(TAPCELL|FILLER|DECAP)' "$out/cell_types" | sed 's/.*/module &();\nendmodule/' > "$out/physical.v"
 
-models=("$out/cells.v" "$out/physical.v" "$root/tb/models/ICGx1_ASAP7_75t_L.v" "$root"/models/*.v)
+# Clock gates of other threshold voltages, swapped in by the ECO, behave as the LVT gate
+sed -n 's/^\(ICGx1_ASAP7_75t_[A-Z]*\)$/\1/p' "$out/cell_types" | grep -vx ICGx1_ASAP7_75t_L | while read -r gate; do
+  printf 'module %s (output GCLK, input CLK, input ENA, input SE);\n  ICGx1_ASAP7_75t_L gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));\nendmodule\n' "$gate"
+done > "$out/gates.v"
+
+models=("$out/cells.v" "$out/physical.v" "$out/gates.v" "$root/tb/models/ICGx1_ASAP7_75t_L.v" "$root"/models/*.v)
 missing=$(comm -23 "$out/cell_types" <(sed -n 's/^module \([A-Za-z0-9_$]*\).*/\1/p' "${models[@]}" | sort -u))
 [ -z "$missing" ] || fail "no model for: $(echo $missing)"
 
