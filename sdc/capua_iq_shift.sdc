@@ -58,16 +58,9 @@ set_timing_derate -cell_delay -early $macro_early [get_lib_cells */fakeregfile*]
 set_timing_derate -cell_check -late $macro_late [get_lib_cells */fakeregfile*]
 
 # PORT BUDGETS
-# 4 ns each way in shift, counted from the mean clock arrival at the registers, in flow sessions the
-# slow corner's mean.
-if {$role eq "flow"} {
-  source [file join [file dirname [info script]] port_reference.tcl]
-  set clk_outside [at_slow_mean_arrival clk]
-  set aclk_outside [at_slow_mean_arrival aclk]
-} else {
-  set clk_outside [at_mean_arrival clk]
-  set aclk_outside [at_mean_arrival aclk]
-}
+# 4 ns each way in shift, counted from the mean clock arrival at the registers.
+set clk_outside [at_mean_arrival clk]
+set aclk_outside [at_mean_arrival aclk]
 
 proc ports_except {ports patterns} {
   set kept {}
