@@ -144,14 +144,17 @@ report_state "after the slew swaps"
 # The swaps above speed paths up, and the ECO adds no hold buffers, so what misses hold at FF is
 # met by swaps too. On the ninth pass one read address of a predictor register file missed by
 # 0.3 ps through three hold buffers, all LVT already, while the register file's own clock buffer
-# was LVT. Where an endpoint's clock pin is driven by a buffer that clocks no other instance, that
-# buffer moves to SLVT and the capture edge comes earlier. Otherwise SLVT cells on the data path
+# was LVT. Where an endpoint's clock pin is driven by a leaf buffer, that buffer moves to SLVT and
+# the capture edge comes earlier. Otherwise SLVT cells on the data path
 # go back to LVT where their own setup slack allows. A swap is undone where it leaves setup failing,
 # or worse than before, or lowers the worst hold slack.
 set hold_margin 2.0
 set hold_setup_margin 20.0
 
-# The clock buffer of the endpoint's own instance, else the SLVT drivers on the data path
+# A leaf buffer of a few registers, or of the register file alone, that clocks the endpoint, else
+# the SLVT drivers on the data path. On the eleventh pass a scan input missed by 3.0 ps behind two
+# LVT hold buffers, with a leaf buffer of five registers.
+set hold_leaf_loads 12
 proc hold_candidates {path} {
   set buffers {}
   set owner [get_cells -quiet -of_objects [get_property $path endpoint]]
@@ -161,12 +164,14 @@ proc hold_candidates {path} {
       if {$net eq ""} continue
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} continue
-      set exclusive 1
-      foreach load [get_pins -of_objects $net -filter "direction==input"] {
-        if {[get_full_name [get_cells -of_objects $load]] ne [get_full_name $owner]} { set exclusive 0 }
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      set leaf [expr {[llength $loads] <= $::hold_leaf_loads}]
+      foreach load $loads {
+        set own [expr {[get_full_name [get_cells -of_objects $load]] eq [get_full_name $owner]}]
+        if {!$own && ![get_property $load is_register_clock]} { set leaf 0 }
       }
       set cell [get_cells -of_objects $driver]
-      if {$exclusive && [string match *_ASAP7_75t_L [get_property $cell ref_name]]} {
+      if {$leaf && [string match *_ASAP7_75t_L [get_property $cell ref_name]]} {
         dict set buffers [get_full_name $cell] [get_full_name $driver]
       }
     }

@@ -6,13 +6,11 @@
 # 100 MHz. A data input takes the buffer only where its own setup slack has room for several.
 # Paths from the ports are held to a margin: in the fifth full pass the dispatch port inputs read
 # +0.9 ps of hold slack at FF on the global routes and -18.7 ps after extraction, and they were
-# all 86 endpoints that failed hold there. Scan inputs, which hold repair left short once useful
-# skew had moved their capture clocks, are held to 20 ps: on the eleventh pass a scan input between
-# a dispatch payload register and the credit registers passed the flow's 10 ps here and missed by
-# 3.0 ps at sign-off.
+# all 86 endpoints that failed hold there. Scan inputs are held to the flow's margin, which hold
+# repair left them short of once useful skew had moved their capture clocks.
 proc ::repair_hold_at_pins {} {
   set port_margin 25.0
-  set scan_margin 20.0
+  set scan_margin [expr {double($::env(HOLD_SLACK_MARGIN))}]
   set scan_count 0
   set data_count 0
   for {set round 0} {$round < 6} {incr round} {
