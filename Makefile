@@ -76,7 +76,6 @@ macro-libs:
 
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and own checks
 signoff: finish
-	$(MAKE) views
 	BUILD=$(BUILD) bash scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION

@@ -33,6 +33,16 @@ if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 step macro_libs bash scripts/macro_libs.sh build/macro_libs
+
+# The sign-off command reads none of the hand-off views, so they are written beside it.
+make --no-print-directory -j 3 views BUILD="$BUILD" > "$OUT/views_make.log" 2>&1 &
+views_job=$!
+wait_views() {
+  wait "$views_job"
+  local status=$?
+  cat "$OUT/views_make.log"
+  return $status
+}
 step signoff signoff run $CONFIG -j "$NUM_CORES" "${record[@]}" --out "$OUT/capua_iq"
 tail -1 "$OUT/signoff.log"
 
@@ -42,6 +52,8 @@ step layout_rules make --no-print-directory check-layout BUILD="$BUILD"
 step four_state bash scripts/xcheck_sim.sh --out "$BUILD/xcheck"
 step formal env BUILD="$BUILD" bash scripts/formal.sh
 step entries bash scripts/entries_sim.sh --out "$BUILD/entries"
+step views wait_views
+
 # Here rather than in make views, so that a view that reads back wrong is listed with the other misses.
 # Both corners run even when the first one fails.
 step views_check make --no-print-directory -k views-check BUILD="$BUILD"
