@@ -718,6 +718,23 @@ and the hand-off views.
        +3.2 ps, SLVT share 11.2%; sign-off: hold +3.3 ps at FF in both
        modes, setup +4.4 ps at SS; the tenth full pass
        (``runs/tenth_full_pass.rst``): SIGNOFF PASS
+   * - C-27
+     - On the eleventh pass sign-off missed setup at SS by 5.8 ps on the
+       enables of two dispatch slot clock gates, where the repair on the
+       global routes read -2.0 ps and the ECO -1.8 ps. Flow sessions load
+       both corners, and the port budgets then count from the register
+       nearest the mean over both, clocked 3.9 ps earlier at SS than the one
+       that sign-off takes at SS alone. A scan input behind a dispatch payload
+       register missed hold by 3.0 ps at FF, where its leaf buffer clocked
+       five registers and the ECO's hold swaps took only a buffer of one.
+     - moderate
+     - flow sessions count the functional budgets from the register nearest
+       the slow corner's mean; the ECO's hold swaps take a leaf buffer of up
+       to 12 registers. Buffers added on the routed database did not route
+       (``runs/eleventh_pass_closure_trials.rst``) and are not in the flow.
+     - on the eleventh pass's ECO database a session with both corners reads
+       -5.8 ps, as sign-off; the hold swaps there give -3.0 to -0.5 ps. A
+       full pass with both fixes has not been run.
 
 Release 1.1 review
 ==================

@@ -698,6 +698,42 @@ second column.
      - 0 router markers; SIGNOFF FAIL (slack), scan shift fails on a missing SLVT clock gate model
      - 13,934
      - eleventh_full_pass.rst
+   * - eleventh-eco-buffers
+     - eleventh pass's swapped database, buffer ECO scripts that were not committed, 14 threads
+     - detailed routing of the ECO, stopped
+     - 12
+     - 6 buffers added
+     - -5.8 before (a session at SS alone)
+     - -0.011 before
+     - -3.0 before
+     - 0
+     - 1,437 router markers after the first pass, 1,402 after the second, then DRT-1231
+     - -
+     - eleventh_pass_closure_trials.rst
+   * - eleventh-eco-leaf-swaps
+     - eleventh pass's routed database, ``flow/eco.tcl`` with leaf hold swaps and the slow-corner port reference, 4 threads
+     - ECO swaps
+     - 12
+     - 1,047 setup and 5 hold swaps
+     - -5.6 (flow's session)
+     - -0.011
+     - -0.5 (flow's session)
+     - 0
+     - -
+     - -
+     - eleventh_pass_closure_trials.rst
+   * - slow-reference-grt
+     - tree and global routes from the eleventh pass's placement with the slow-corner port reference (e105ce3 at the tree, 58cc482 and the scan step at 10 ps at the global routes), 14 threads
+     - global routes
+     - 12
+     - 101,642
+     - +0.5
+     - 0
+     - +3.8
+     - 0
+     - -
+     - -
+     - eleventh_pass_closure_trials.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
 and holds the main figures of the last full sign-off run, here the tenth full

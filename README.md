@@ -34,9 +34,12 @@ The eleventh full pass (`runs/eleventh_full_pass.rst`, a clean clone of
 `aresetn` sample, the setup derate on the register file checks, timing models
 shifted by the block's own derates and the clock pair report. It is not a
 release: sign-off misses setup at SS by 5.8 ps and hold at FF by 3.0 ps on two
-endpoints each, and the scan shift simulation lacks a model of the SLVT clock
-gate that the ECO swapped in (`signoff/pending`). The table below stays that
-of release 1.1.
+endpoints each (`signoff/pending`). The scan shift simulation now models the
+SLVT clock gate that its ECO swapped in, and passes on its netlist. The flow
+now counts the port budgets at SS from the register that sign-off takes, and
+the ECO's hold swaps take leaf clock buffers (review case C-27,
+`runs/eleventh_pass_closure_trials.rst`); no full pass has run with them yet.
+The table below stays that of release 1.1.
 
 The design is **not signed off**: of the own checks, the layout report misses
 the clock trunk rule. 73.4% of the trunk wire is on M6 and M7 (3.6% on the
@@ -174,12 +177,12 @@ Sign-off (hours, outside CI):
 It builds the flow from a clean checkout to GDS, with the ECO stage of
 threshold voltage swaps on the routed database (`flow/eco_extract.tcl`
 extracts the wires in a session of its own, `flow/eco.tcl` swaps) before
-finishing, writes the hand-off views
+finishing, and runs `scripts/signoff.sh`. That writes the hand-off views
 into `build/views/` (GDS, LEF abstract with the reserved tracks open, Liberty
 at SS and FF with a min model for each, shifted by the block's own derates at
-each port, netlist, SPEF per corner, SDC per mode), and runs
-`scripts/signoff.sh`: the register file views for power
-(`scripts/macro_libs.sh`, the kit's Liberty without its clock pin energy, so
+each port, netlist, SPEF per corner, SDC per mode) beside the sign-off
+command, which reads none of them. It also runs the register file views for
+power (`scripts/macro_libs.sh`, the kit's Liberty without its clock pin energy, so
 that the power and IR checks count the 1.2 mW and 0.6 mW per macro that the
 requirements assume), the sign-off command in full, then the project's own
 checks. Those are the scan shift simulation through every chain of the final
