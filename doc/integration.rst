@@ -121,8 +121,9 @@ Port budgets
 
 Budgets are the delays outside the block in ``func`` mode at SS. They count
 from the mean clock arrival at the block's registers, so the block's insertion
-delay lies outside them. The written SDC names the register closest to that
-mean as the reference pin of each delay. Every minimum delay is 0.
+delay lies outside them. The written functional SDC names the register
+closest to the mean at SS as the reference pin of each delay, the register that
+sign-off takes at SS. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1

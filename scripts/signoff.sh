@@ -43,7 +43,15 @@ wait_views() {
   cat "$OUT/views_make.log"
   return $status
 }
-step signoff signoff run $CONFIG -j "$NUM_CORES" "${record[@]}" --out "$OUT/capua_iq"
+# Only SIGNOFF PASS passes. With a miss listed in signoff/pending the command ends with SIGNOFF OPEN
+# and exits with 0.
+run_signoff() {
+  signoff run $CONFIG -j "$NUM_CORES" "${record[@]}" --out "$OUT/capua_iq" > "$OUT/signoff_command.log" 2>&1
+  local status=$?
+  cat "$OUT/signoff_command.log"
+  [ "$status" = 0 ] && grep -q '^SIGNOFF PASS ' "$OUT/signoff_command.log"
+}
+step signoff run_signoff
 tail -1 "$OUT/signoff.log"
 
 # OWN CHECKS
