@@ -148,6 +148,24 @@ The global-route stage took 23 minutes. Detailed routing, the ECO and sign-off
 were not run on these global routes, so whether the dispatch enables and the
 scan input now meet sign-off is not known.
 
+Sign-off script with the views beside the command
+-------------------------------------------------
+
+``scripts/signoff.sh`` (6435cbf) was run on the eleventh pass's final database
+in the trial's build folder with eight jobs, while the global-route trial
+above ran beside it. The views were written in 7 minutes beside the sign-off
+command (22 minutes), and the script took 36 minutes in all, against 58 on the
+eleventh pass, with the same results: views check and its test, scan shift,
+four-state, DR-10, entries and clock pair pass, the layout report fails on the
+trunk alone. The run also showed that the script counted the sign-off step as
+passed::
+
+    === signoff: passed
+    SIGNOFF OPEN capua_iq (not signed off): 27 passed; open: slack; ...
+
+With the slack row in ``signoff/pending`` the command ends with SIGNOFF OPEN
+and exits with 0. The step now passes only on SIGNOFF PASS (05cedc0).
+
 Not run
 -------
 
