@@ -46,8 +46,8 @@ was 3.9 ps looser in the flow than at sign-off (0.8 ps on the eighth pass).
      - -5.8 ps
      - -5.8 ps, -11.1 ps
 
-The constraints now take the register nearest the slow corner's mean in every
-session that loads both corners (``sdc/port_reference.tcl``), so the tree
+The functional constraints now take the register nearest the slow corner's
+mean in flow sessions (``at_slow_mean_arrival``, 58cc482), so the tree
 stage, the repair on the global routes and the ECO time the input and output
 budgets at SS as sign-off does. Sign-off's sessions, which set a role, keep
 ``at_mean_arrival``.
