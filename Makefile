@@ -66,7 +66,8 @@ clock-pair: clock-pair-slow clock-pair-fast
 clock-pair-slow clock-pair-fast: clock-pair-%: views-spef
 	mkdir -p $(BUILD)/clock_pair
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(VIEWS_DIR)/capua_iq_$*.spef \
-	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc CLOCK_PAIR_REPORT=$(BUILD)/clock_pair/$*.rpt \
+	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc VIEWS_CORNER_SDC=$(VIEWS_CORNER_SDC) \
+	  CLOCK_PAIR_REPORT=$(BUILD)/clock_pair/$*.rpt \
 	  $(VIEWS_OPENROAD) -log $(BUILD)/clock_pair/$*.log scripts/clock_pair.tcl
 
 # SIGN-OFF

@@ -740,8 +740,8 @@ Release 1.1 review
 ==================
 
 Four faults were found in release 1.1, one each in the RTL, the constraints,
-the timing views and the integration notes. All four fixes went into one new
-layout, the eleventh full pass.
+the timing views and the integration notes, and a fifth in the fix of the
+constraints. The fixes go into one new layout for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -767,9 +767,8 @@ layout, the eleventh full pass.
        checks kept the view's 50 ps at every corner. Setup into a predictor
        address or a payload write was up to 25.5 ps optimistic at SS.
      - serious
-     - setup checks take the late macro derate in both modes (75.5 ps at
-       SS). Hold checks keep 50 ps, because the flop ratio would lower them
-       at FF and sign-off accepts no derate that eases a check.
+     - setup checks take the late macro derate at each corner in both modes
+       (75.5 ps at SS). Hold checks as in R-5.
      - eleventh full pass (``make clock-pair``): library setup time 75.5 ps at
        SS and 55.0 ps at FF at the register files, worst setup into them
        +43.3 ps at SS; sign-off's constraints check passes
@@ -792,3 +791,19 @@ layout, the eleventh full pass.
        (integration notes, section Clocks)
      - ``make clock-pair`` on the eleventh full pass: 80.8 and 83.9 ps at SS,
        53.7 and 12.4 ps at FF
+   * - R-5
+     - The fix of R-2 kept the register files' hold checks at the typical
+       50 ps at every corner. At SS the kit's own flop needs 1.48 times its
+       TT hold time, so the rule gives 75.5 ps with the OCV. One flop straight
+       into a read address held by +22.1 ps against 50 ps and missed by
+       3.4 ps against 75.5 ps.
+     - minor
+     - hold checks on the register files take 1.510 at SS in every session
+       that times SS alone (sign-off, the SS model and its check, the clock
+       pair report, the hand-off constraints, now one file per mode and
+       corner). FF keeps 50 ps. The flow loads both corners, where OpenSTA
+       cannot derate one alone, and sizes its hold buffers for 50 ps.
+     - eleventh full pass's database, SS alone: worst hold into a register
+       file +65.4 ps at 50 ps and +39.9 ps at 75.5 ps, 0 of 1,724 inputs
+       under 5 ps; the hand-off constraints check fails on a corner file
+       without the derate

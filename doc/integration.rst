@@ -42,8 +42,10 @@ All views are written by ``make views`` from the final database of the flow
      - netlist without taps, fillers and decaps.
    * - ``capua_iq_slow.spef``, ``capua_iq_fast.spef``
      - parasitics extracted from the routed block.
-   * - ``capua_iq_func.sdc``, ``capua_iq_shift.sdc``
-     - the block's constraints in each mode, as written by OpenSTA.
+   * - ``capua_iq_func_slow.sdc``, ``capua_iq_func_fast.sdc``,
+       ``capua_iq_shift_slow.sdc``, ``capua_iq_shift_fast.sdc``
+     - the block's constraints in each mode at each corner, as written by
+       OpenSTA.
 
 Clocks
 ======
@@ -121,9 +123,9 @@ Port budgets
 
 Budgets are the delays outside the block in ``func`` mode at SS. They count
 from the mean clock arrival at the block's registers, so the block's insertion
-delay lies outside them. The written functional SDC names the register
-closest to the mean at SS as the reference pin of each delay, the register that
-sign-off takes at SS. Every minimum delay is 0.
+delay lies outside them. Each written functional SDC names the register
+closest to the mean at its corner as the reference pin of each delay, the
+register that sign-off takes there. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +314,16 @@ file.
   into the port's own wire (11.6 ps at SS on ``disp_op[5]``), which the chip's
   real driver replaces.
 * The models cover the functional mode only. Shift timing at the chip must use
-  the netlist with its SPEF and ``capua_iq_shift.sdc``.
-* The SDC files are the block's constraints after OpenSTA has read them on the
-  final database with both corners loaded. They are self-contained, with the
-  reference registers resolved, and ``capua_iq_func.sdc`` holds ``scan_en`` at 0.
-  One file serves both corners, so its macro derates are 1.510 late and 0.698
-  early on delays and 1.510 on setup checks. Hold checks on the register files
-  keep the 50 ps of their typical view.
+  the netlist with its SPEF and the shift constraints of the corner.
+* Each SDC file holds the block's constraints after OpenSTA has read them on
+  the final database with that corner alone loaded, as sign-off times it. The
+  files are self-contained, with the reference registers resolved, and the
+  functional ones hold ``scan_en`` at 0. The register file delay derates are
+  1.510 late and 0.900 early at SS, 1.100 and 0.698 at FF. Setup checks on the
+  register files take the late figure of the corner. Hold checks take 1.510 at
+  SS (75.5 ps) and keep the 50 ps of the typical view at FF. OpenSTA applies a
+  derate to every corner loaded, so each corner must be timed with its own
+  file.
 
 Timing model check
 ------------------

@@ -1078,10 +1078,11 @@ and the port registers are held within 5% of the period of that mean.
      - 8 ps, checked at FF
    * - OCV
      - 5%
-   * - macro arcs (delay and setup)
+   * - macro arcs
      - derated by the kit's flop ratio between the typical library and each
        corner (about 1.40 at SS and 0.75 at FF from the LVT flop's clock-to-Q),
-       with at least 10%, while hold checks keep the typical value
+       with at least 10%. Delay and setup arcs take it at each corner. Hold
+       checks take the slow figure at SS and keep the typical 50 ps at FF
 
 .. list-table::
    :header-rows: 1

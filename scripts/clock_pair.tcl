@@ -13,6 +13,7 @@ unset -nocomplain ::env(SCAN_SHIFT_TIMED) ::env(TIMING_VIEWS)
 set ::SIGNOFF_ROLE $::env(VIEWS_CORNER)
 set ::clock_tree_built 1
 source $::env(VIEWS_FUNC_SDC)
+source $::env(VIEWS_CORNER_SDC)
 
 set report [open $::env(CLOCK_PAIR_REPORT).part w]
 proc say {text} {

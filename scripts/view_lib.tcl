@@ -15,6 +15,7 @@ set ::env(TIMING_VIEWS) 1
 set ::SIGNOFF_ROLE $::env(VIEWS_CORNER)
 set ::clock_tree_built 1
 source $::env(VIEWS_FUNC_SDC)
+source $::env(VIEWS_CORNER_SDC)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -88,6 +88,7 @@ if {[info exists ::env(VIEWS_ODB)]} {
   set ::SIGNOFF_ROLE $::env(VIEWS_CORNER)
   set ::clock_tree_built 0
   source $::env(VIEWS_FUNC_SDC)
+  source $::env(VIEWS_CORNER_SDC)
   set_propagated_clock [all_clocks]
 
   # The block keeps its OCV and register file derates. Uncertainty is the chip's own.

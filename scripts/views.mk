@@ -17,8 +17,9 @@ VIEWS_LIBS_fast = $(call views_flow_libs,FAST_LIB_FILES)
 
 VIEWS_CORNERS = slow fast
 VIEWS_MODES = func shift
+VIEWS_CORNER_SDC = sdc/capua_iq_corner.sdc
 VIEWS_SPEF_FILES = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/capua_iq_$(corner).spef)
-VIEWS_SDC_FILES = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/capua_iq_$(mode).sdc)
+VIEWS_SDC_FILES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/capua_iq_$(mode)_$(corner).sdc))
 
 .PHONY: views views-gds views-lef views-lib-slow views-lib-fast views-lib-min views-netlist views-spef \
   views-sdc views-check views-check-slow views-check-fast views-check-test
@@ -68,10 +69,10 @@ VIEWS_STA = sta -no_init -no_splash -exit
 
 # One session a corner, with only that corner's libraries loaded.
 $(VIEWS_RAW_DIR)/capua_iq_slow.lib $(VIEWS_RAW_DIR)/capua_iq_fast.lib: $(VIEWS_RAW_DIR)/capua_iq_%.lib: \
-  $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) sdc/capua_iq_func.sdc scripts/view_lib.tcl
+  $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) sdc/capua_iq_func.sdc $(VIEWS_CORNER_SDC) scripts/view_lib.tcl
 	mkdir -p $(@D)/logs
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< \
-	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc VIEWS_LIB=$@.part \
+	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc VIEWS_CORNER_SDC=$(VIEWS_CORNER_SDC) VIEWS_LIB=$@.part \
 	  $(VIEWS_OPENROAD) -log $(@D)/logs/lib_$*.log scripts/view_lib.tcl
 	mv $@.part $@
 
@@ -96,10 +97,11 @@ $(VIEWS_LOW_CAP_DIR)/%/libs:
 
 $(VIEWS_RAW_DIR)/capua_iq_slow_min.lib $(VIEWS_RAW_DIR)/capua_iq_fast_min.lib: $(VIEWS_RAW_DIR)/capua_iq_%_min.lib: \
   $(VIEWS_RAW_DIR)/capua_iq_%.lib $(VIEWS_LOW_CAP_DIR)/%/libs $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) \
-  sdc/capua_iq_func.sdc scripts/view_lib.tcl scripts/view_lib_min.py scripts/liberty_groups.py
+  sdc/capua_iq_func.sdc $(VIEWS_CORNER_SDC) scripts/view_lib.tcl scripts/view_lib_min.py scripts/liberty_groups.py
 	mkdir -p $(@D)/logs
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$$(cat $(VIEWS_LOW_CAP_DIR)/$*/libs)" \
 	  VIEWS_SPEF=$(VIEWS_DIR)/capua_iq_$*.spef VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc \
+	  VIEWS_CORNER_SDC=$(VIEWS_CORNER_SDC) \
 	  VIEWS_LIB=$(VIEWS_LOW_CAP_DIR)/$*/capua_iq_$*_low_cap.lib \
 	  $(VIEWS_OPENROAD) -log $(@D)/logs/lib_$*_low_cap.log scripts/view_lib.tcl
 	python3 scripts/view_lib_min.py $< $(VIEWS_LOW_CAP_DIR)/$*/capua_iq_$*_low_cap.lib $@.part capua_iq_$*_min
@@ -107,10 +109,11 @@ $(VIEWS_RAW_DIR)/capua_iq_slow_min.lib $(VIEWS_RAW_DIR)/capua_iq_fast_min.lib: $
 
 # OCV SHIFT
 # The block's figures come from an OpenROAD session of their own and are kept for the check.
-$(VIEWS_CHECK_DIR)/block_%.figures: $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) sdc/capua_iq_func.sdc scripts/view_lib_check.tcl
+$(VIEWS_CHECK_DIR)/block_%.figures: $(VIEWS_DIR)/capua_iq_%.spef $(VIEWS_ODB) sdc/capua_iq_func.sdc $(VIEWS_CORNER_SDC) \
+  scripts/view_lib_check.tcl
 	mkdir -p $(@D)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< \
-	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc VIEWS_CHECK_BLOCK=$@ \
+	  VIEWS_FUNC_SDC=sdc/capua_iq_func.sdc VIEWS_CORNER_SDC=$(VIEWS_CORNER_SDC) VIEWS_CHECK_BLOCK=$@ \
 	  $(VIEWS_OPENROAD) -log $(@D)/block_$*.log scripts/view_lib_check.tcl
 
 $(VIEWS_RAW_DIR)/view_%.figures: $(VIEWS_RAW_DIR)/capua_iq_%.lib $(VIEWS_RAW_DIR)/capua_iq_%_min.lib \
@@ -134,13 +137,19 @@ $(VIEWS_DIR)/capua_iq_slow_min.lib $(VIEWS_DIR)/capua_iq_fast_min.lib: $(VIEWS_D
 	cat $(VIEWS_RAW_DIR)/shift_$*_min.txt
 	mv $@.part $@
 
-$(VIEWS_SDC_FILES): $(VIEWS_DIR)/capua_iq_%.sdc: sdc/capua_iq_%.sdc $(VIEWS_SPEF_FILES) $(VIEWS_ODB) scripts/view_sdc.tcl
-	mkdir -p $(@D)/logs
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_SDC=$@.part \
-	  VIEWS_SLOW_LIBS="$(VIEWS_LIBS_slow)" VIEWS_FAST_LIBS="$(VIEWS_LIBS_fast)" \
-	  VIEWS_SLOW_SPEF=$(VIEWS_DIR)/capua_iq_slow.spef VIEWS_FAST_SPEF=$(VIEWS_DIR)/capua_iq_fast.spef \
-	  $(VIEWS_OPENROAD) -log $(@D)/logs/sdc_$*.log scripts/view_sdc.tcl
-	mv $@.part $@
+# HAND-OFF CONSTRAINTS
+# One file for each mode and corner, written from a session with that corner alone, since the
+# register file derates differ between the corners and OpenSTA applies a derate to every corner.
+define views_sdc_rule
+$(VIEWS_DIR)/capua_iq_$(1)_$(2).sdc: sdc/capua_iq_$(1).sdc $(VIEWS_CORNER_SDC) $(VIEWS_DIR)/capua_iq_$(2).spef \
+  $(VIEWS_ODB) scripts/view_sdc.tcl
+	mkdir -p $$(@D)/logs
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_MODE_SDC=$$< VIEWS_CORNER_SDC=$(VIEWS_CORNER_SDC) \
+	  VIEWS_LIBS="$(VIEWS_LIBS_$(2))" VIEWS_SPEF=$(VIEWS_DIR)/capua_iq_$(2).spef VIEWS_SDC=$$@.part \
+	  $(VIEWS_OPENROAD) -log $$(@D)/logs/sdc_$(1)_$(2).log scripts/view_sdc.tcl
+	mv $$@.part $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
 
 # TIMING VIEW CHECK
 # Each Liberty view is read back into OpenSTA and compared port by port with the routed block at its

@@ -23,11 +23,11 @@ lib = { typical = "build/macro_libs/fakeregfile_32x46.lib" }
 
 [[mode]]
 name = "func"
-sdc = ["sdc/capua_iq_func.sdc"]
+sdc = ["sdc/capua_iq_func.sdc", "sdc/capua_iq_corner.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/capua_iq_shift.sdc"]
+sdc = ["sdc/capua_iq_shift.sdc", "sdc/capua_iq_corner.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

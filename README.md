@@ -136,7 +136,7 @@ models/     behavioural models of the two register-file macros, with write mask
 tb/         self-checking testbench and the cycle-level reference model
 protocol/   Murphi models of the replay protocol and the scheduler pipeline
 formal/     proof of the split read of the event counters
-sdc/        constraints for the modes func and shift
+sdc/        constraints for the modes func and shift, and what a session at one corner adds
 flow/       OpenROAD-flow-scripts configuration and Tcl hooks
 scripts/    CI, flow gate, floorplan and layout checks, scan and four-state simulations, views
 signoff/    sign-off configuration, locked limits, pending misses
@@ -180,7 +180,7 @@ extracts the wires in a session of its own, `flow/eco.tcl` swaps) before
 finishing, and runs `scripts/signoff.sh`. That writes the hand-off views
 into `build/views/` (GDS, LEF abstract with the reserved tracks open, Liberty
 at SS and FF with a min model for each, shifted by the block's own derates at
-each port, netlist, SPEF per corner, SDC per mode) beside the sign-off
+each port, netlist, SPEF per corner, SDC per mode and corner) beside the sign-off
 command, which reads none of them. It also runs the register file views for
 power (`scripts/macro_libs.sh`, the kit's Liberty without its clock pin energy, so
 that the power and IR checks count the 1.2 mW and 0.6 mW per macro that the
