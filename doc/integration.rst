@@ -92,16 +92,16 @@ opposite.
      - ``aclk`` later than ``clk`` by at most
      - ``aclk`` earlier than ``clk`` by at most
    * - SS
-     - 80.8 ps
-     - 83.9 ps
+     - 76.0 ps
+     - 85.4 ps
    * - FF
-     - 53.7 ps
-     - 12.4 ps
+     - 50.1 ps
+     - 15.2 ps
 
-The figures are from the eleventh full pass (commit 5552866), which is not a
+The figures are from the twelfth full pass (commit a2ad20c), which is not a
 release. At FF a later ``aclk`` is bounded by the counter values into the read
-data (hold 53.7 ps) and an earlier one by the lockup latch into the first
-``clk`` flop of its scan chain (hold 12.4 ps).
+data (hold 50.1 ps) and an earlier one by the lockup latch into the first
+``clk`` flop of its scan chain (hold 15.2 ps).
 
 The constraints use 35 ps setup and 8 ps hold uncertainty and 5% OCV on cells,
 nets and clock. The clock trees of the block are built and propagated in every
@@ -239,10 +239,11 @@ with no layout and no power model. In the GDS each of the 14 macros is an empty
 cell under its master name (``fakeregfile_128x64``, ``fakeregfile_32x46``), so
 they stay black boxes. Chip DRC and LVS must treat them as such.
 
-Their timing arcs are scaled in the constraints by the kit's own flop ratio
+Their delay arcs are scaled in the constraints by the kit's own flop ratio
 between TT and each corner, with the OCV on top (1.510 late and 0.900 early at
-SS, 1.100 late and 0.698 early at FF). Every figure that rests on these macros
-is an estimate.
+SS, 1.100 late and 0.698 early at FF). Setup checks take the late figure of
+each corner. Hold checks take 1.510 at SS (75.5 ps) and keep the typical 50 ps
+at FF. Every figure that rests on these macros is an estimate.
 
 Scan
 ====
@@ -288,14 +289,13 @@ file.
   difference at that port and edge. Read without derates, the models then give
   the block's own figures. A chip that adds its OCV to the models counts it a
   second time on the clock and output arcs, which is pessimistic, and not on
-  the setup and hold arcs, which it does not reach. On the release database
-  the shift was 23.9 ps of setup (55.3 ps at most, on ``disp_pc_index[58]``) and 21.2 ps of
-  hold (30.0 ps at most) on average at the inputs at SS, 23.3 ps later on the
-  latest and 20.8 ps sooner on the earliest clock-to-output. At FF it was
-  13.8 ps and 13.2 ps at the inputs (28.9 ps and 18.1 ps at most), 14.4 ps and
-  12.5 ps at the outputs. These figures are from the eleventh full pass
-  (commit 5552866), which is not a release. The views of release 1.1 were
-  written without the shift.
+  the setup and hold arcs, which it does not reach. On the database of the
+  twelfth full pass (commit a2ad20c) the shift was 24.1 ps of setup (55.3 ps
+  at most, on ``disp_pc_index[58]``) and 23.1 ps of hold (55.6 ps at most) on
+  average at the inputs at SS, 23.2 ps later on the latest and 20.8 ps sooner
+  on the earliest clock-to-output. At FF it was 14.0 ps and 13.2 ps at the
+  inputs (28.6 ps and 18.5 ps at most), 14.3 ps and 12.4 ps at the outputs.
+  The views of release 1.1 were written without the shift.
 * The shift is measured with a 60 ps input slew and a 10 fF load and applied to
   the whole table, so a clock-to-output arc at a much larger load carries less
   of the block's OCV than it should. The setup and hold arcs are single
@@ -364,9 +364,9 @@ signoff`` from the routed database of the tenth full pass (commit 172f8d3), and
 the figures come from the sign-off run on that database, which gives SIGNOFF
 PASS. The block is not signed off, because the layout report still misses the
 clock trunk rule. Misses stand in ``signoff/pending`` with their figures. The
-eleventh full pass, with the AXI reset fix, the setup derate on the register
-files and the shifted models, is not a release: its sign-off misses setup and
-hold by a few ps (``runs/eleventh_full_pass.rst``).
+twelfth full pass, with the AXI reset fix, the register file check derates and
+the shifted models, is not a release: its sign-off misses hold at FF by 4.5 ps
+on one endpoint (``runs/twelfth_full_pass.rst``).
 
 .. list-table::
    :header-rows: 1

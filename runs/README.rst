@@ -734,7 +734,19 @@ second column.
      - -
      - -
      - eleventh_pass_closure_trials.rst
+   * - twelfth-full-pass
+     - clean clone of 33a6d9a fast-forwarded to a2ad20c during placement, ``make signoff NUM_CORES=14 RECORD=1`` in one piece
+     - sign-off and own checks
+     - 12
+     - 87,901 after synthesis, 101,642 routed
+     - +2.7 (sign-off)
+     - 0
+     - -4.5 (sign-off)
+     - 0
+     - 0 router markers; DRC deck 0 violations on its windows; LVS passes; SIGNOFF OPEN (slack, hold at FF on one endpoint)
+     - -
+     - twelfth_full_pass.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
-and holds the main figures of the last full sign-off run, here the tenth full
-pass (the same as the ninth's), against which the command's ``record`` check compares later runs.
+and holds the main figures of the last full sign-off run, here the twelfth full
+pass, against which the command's ``record`` check compares later runs.

@@ -29,16 +29,20 @@ they are timed on (C-24), resistance-aware global routing of the most critical
 tenth of the nets (C-25) and hold swaps in the ECO (C-26). Release 1.0 was the
 seventh full pass (`runs/seventh_full_pass.rst`).
 
-The eleventh full pass (`runs/eleventh_full_pass.rst`, a clean clone of
-5552866 run in one piece) carries the AXI valids that fall at the first
-`aresetn` sample, the setup derate on the register file checks, timing models
-shifted by the block's own derates and the clock pair report. It is not a
-release: sign-off misses setup at SS by 5.8 ps and hold at FF by 3.0 ps on two
-endpoints each (`signoff/pending`). The scan shift simulation now models the
-SLVT clock gate that its ECO swapped in, and passes on its netlist. The flow
-now counts the port budgets at SS from the register that sign-off takes, and
-the ECO's hold swaps take leaf clock buffers (review case C-27,
-`runs/eleventh_pass_closure_trials.rst`); no full pass has run with them yet.
+The twelfth full pass (`runs/twelfth_full_pass.rst`, a clean clone of
+33a6d9a fast-forwarded to a2ad20c during placement, run in one piece with
+`make signoff NUM_CORES=14 RECORD=1`) carries the AXI valids that fall at the
+first `aresetn` sample, the register file check derates (setup at each
+corner, hold at SS in `sdc/capua_iq_corner.sdc`), timing models shifted by the
+block's own derates, the clock pair report, the flow's port budgets counted at
+SS from the register that sign-off takes, and leaf clock buffer hold swaps in
+the ECO (review cases R-1 to R-5 and C-27). It is not a release: sign-off
+gives SIGNOFF OPEN, with setup met at every corner (+2.7 ps at SS, TNS 0) and
+hold at FF missed by 4.5 ps on one scan input (`signoff/pending`). Every other
+sign-off check passes, and of the own checks only the layout report fails, on
+the trunk rule. Its hand-off constraints are one file per mode and corner.
+No ECO or metal-change script outside the flow is kept in the tree.
+
 The table below stays that of release 1.1.
 
 The design is **not signed off**: of the own checks, the layout report misses
