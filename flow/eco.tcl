@@ -144,36 +144,57 @@ report_state "after the slew swaps"
 # The swaps above speed paths up, and the ECO adds no hold buffers, so what misses hold at FF is
 # met by swaps too. On the ninth pass one read address of a predictor register file missed by
 # 0.3 ps through three hold buffers, all LVT already, while the register file's own clock buffer
-# was LVT. Where an endpoint's clock pin is driven by a leaf buffer, that buffer moves to SLVT and
-# the capture edge comes earlier. Otherwise SLVT cells on the data path
-# go back to LVT where their own setup slack allows. A swap is undone where it leaves setup failing,
+# was LVT. Where an endpoint's clock pin is driven by a leaf buffer, that buffer and then the buffers
+# above it move to SLVT one at a time, until the endpoint meets the margin, and the capture edge
+# comes earlier. Otherwise SLVT cells on the data path go back to LVT where their own setup slack
+# allows. A swap is undone where it leaves setup failing,
 # or worse than before, or lowers the worst hold slack.
 set hold_margin 2.0
 set hold_setup_margin 20.0
 
-# A leaf buffer of a few registers, or of the register file alone, that clocks the endpoint, else
-# the SLVT drivers on the data path. On the eleventh pass a scan input missed by 3.0 ps behind two
-# LVT hold buffers, with a leaf buffer of five registers.
+# A leaf buffer of a few registers, or of the register file alone, that clocks the endpoint, and
+# the buffers above it on the capture clock path up to the first cell that is not a buffer, else the
+# SLVT drivers on the data path. On the eleventh pass a scan input missed by 3.0 ps behind two LVT
+# hold buffers, with a leaf buffer of five registers. On the twelfth pass the same input missed
+# by 7.3 ps, launched through a clock gate 55 ps ahead of its capture edge: its leaf buffer in SLVT
+# gave 2.8 ps, and each of the three buffers above it 1.4 to 1.8 ps more (probe on the final
+# database at FF alone), while the data path, two hold buffers and the launch flop, was all LVT.
 set hold_leaf_loads 12
+set hold_clock_levels 5
+proc clock_buffers {clock_pin} {
+  set buffers {}
+  set pin $clock_pin
+  for {set level 0} {$level < $::hold_clock_levels} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set input [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    if {![string match BUF* [get_property $cell ref_name]] || [llength $input] != 1} break
+    if {$level == 0} {
+      # The leaf drives only the endpoint's own pins and register clocks
+      set owner [get_cells -of_objects $clock_pin]
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      if {[llength $loads] > $::hold_leaf_loads} break
+      foreach load $loads {
+        set own [expr {[get_full_name [get_cells -of_objects $load]] eq [get_full_name $owner]}]
+        if {!$own && ![get_property $load is_register_clock]} { return {} }
+      }
+    }
+    if {[string match *_ASAP7_75t_L [get_property $cell ref_name]]} {
+      dict set buffers [get_full_name $cell] [get_full_name $driver]
+    }
+    set pin $input
+  }
+  return $buffers
+}
 proc hold_candidates {path} {
   set buffers {}
   set owner [get_cells -quiet -of_objects [get_property $path endpoint]]
   if {$owner ne ""} {
     foreach clock_pin [get_pins -quiet -of_objects $owner -filter "is_register_clock==1"] {
-      set net [get_nets -quiet -of_objects $clock_pin]
-      if {$net eq ""} continue
-      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-      if {[llength $driver] != 1} continue
-      set loads [get_pins -of_objects $net -filter "direction==input"]
-      set leaf [expr {[llength $loads] <= $::hold_leaf_loads}]
-      foreach load $loads {
-        set own [expr {[get_full_name [get_cells -of_objects $load]] eq [get_full_name $owner]}]
-        if {!$own && ![get_property $load is_register_clock]} { set leaf 0 }
-      }
-      set cell [get_cells -of_objects $driver]
-      if {$leaf && [string match *_ASAP7_75t_L [get_property $cell ref_name]]} {
-        dict set buffers [get_full_name $cell] [get_full_name $driver]
-      }
+      set buffers [dict merge $buffers [clock_buffers $clock_pin]]
     }
   }
   if {[dict size $buffers] > 0} { return [list clock $buffers] }
@@ -204,6 +225,8 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
     dict for {cell replacement} $swaps {
+      set end_pin [get_pins -quiet $endpoint]
+      if {$end_pin ne "" && [get_property $end_pin slack_min] >= $::hold_margin} break
       set original [get_property [get_cells $cell] ref_name]
       if {$original eq $replacement} continue
       if {[string match *_SL $replacement] && double($slvt + 1) / $cells > $slvt_limit} continue
