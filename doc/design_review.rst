@@ -730,12 +730,17 @@ and the hand-off views.
      - moderate
      - flow sessions count the functional budgets from the register nearest
        the slow corner's mean; the ECO's hold swaps take a leaf buffer of up
-       to 12 registers. Buffers added on the routed database did not route
+       to 12 registers and then the buffers above it on the capture clock
+       path, one at a time, until the endpoint meets the margin. Buffers added
+       on the routed database did not route
        (``runs/eleventh_pass_closure_trials.rst``) and are not in the flow.
      - on the eleventh pass's ECO database a session with both corners reads
        -5.8 ps, as sign-off; the hold swaps there give -3.0 to -0.5 ps. The
        twelfth full pass (``runs/twelfth_full_pass.rst``): setup +2.7 ps at
-       SS, TNS 0; hold at FF -4.5 ps on the same scan input, still a miss.
+       SS, TNS 0; hold at FF -4.5 ps on the same scan input with the leaf
+       swap alone. Thirteenth full pass (``runs/thirteenth_full_pass.rst``),
+       with the walk up the tree: hold at FF +1.5 ps after five buffers on
+       that path, setup +0.7 ps at SS, SIGNOFF PASS.
 
 Release 1.1 review
 ==================
@@ -807,5 +812,5 @@ constraints. The fixes go into one new layout for release 1.2.
      - eleventh full pass's database, SS alone: worst hold into a register
        file +65.4 ps at 50 ps and +39.9 ps at 75.5 ps, 0 of 1,724 inputs
        under 5 ps; the hand-off constraints check fails on a corner file
-       without the derate; twelfth full pass: clock pair report at SS
-       library hold time 75.5 ps, slack +37.0 ps
+       without the derate; thirteenth full pass: clock pair report at SS
+       library hold time 75.5 ps, slack +37.0 ps, and SIGNOFF PASS

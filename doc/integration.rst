@@ -93,13 +93,12 @@ opposite.
      - ``aclk`` earlier than ``clk`` by at most
    * - SS
      - 76.0 ps
-     - 85.4 ps
+     - 89.9 ps
    * - FF
      - 50.1 ps
      - 15.2 ps
 
-The figures are from the twelfth full pass (commit a2ad20c), which is not a
-release. At FF a later ``aclk`` is bounded by the counter values into the read
+The figures are from release 1.2, the thirteenth full pass (commit 8d1efb3). At FF a later ``aclk`` is bounded by the counter values into the read
 data (hold 50.1 ps) and an earlier one by the lockup latch into the first
 ``clk`` flop of its scan chain (hold 15.2 ps).
 
@@ -289,12 +288,13 @@ file.
   difference at that port and edge. Read without derates, the models then give
   the block's own figures. A chip that adds its OCV to the models counts it a
   second time on the clock and output arcs, which is pessimistic, and not on
-  the setup and hold arcs, which it does not reach. On the database of the
-  twelfth full pass (commit a2ad20c) the shift was 24.1 ps of setup (55.3 ps
-  at most, on ``disp_pc_index[58]``) and 23.1 ps of hold (55.6 ps at most) on
-  average at the inputs at SS, 23.2 ps later on the latest and 20.8 ps sooner
-  on the earliest clock-to-output. At FF it was 14.0 ps and 13.2 ps at the
-  inputs (28.6 ps and 18.5 ps at most), 14.3 ps and 12.4 ps at the outputs.
+  the setup and hold arcs, which it does not reach. On the release 1.2
+  database (the thirteenth full pass, commit 8d1efb3) the shift is 24.1 ps of
+  setup (54.9 ps at most, on ``disp_pc_index[58]``) and 23.1 ps of hold
+  (55.1 ps at most) on average at the inputs at SS, 23.1 ps later on the
+  latest and 20.6 ps sooner on the earliest clock-to-output. At FF it is
+  14.0 ps and 13.2 ps at the inputs (28.6 ps and 18.4 ps at most), 14.2 ps and
+  12.4 ps at the outputs.
   The views of release 1.1 were written without the shift.
 * The shift is measured with a 60 ps input slew and a 10 fF load and applied to
   the whole table, so a clock-to-output arc at a much larger load carries less
@@ -359,14 +359,12 @@ every output buffer on its pin. The shifts of each corner are summed up in
 Status
 ======
 
-These figures are those of release 1.1: the views were written by ``make
-signoff`` from the routed database of the tenth full pass (commit 172f8d3), and
-the figures come from the sign-off run on that database, which gives SIGNOFF
-PASS. The block is not signed off, because the layout report still misses the
-clock trunk rule. Misses stand in ``signoff/pending`` with their figures. The
-twelfth full pass, with the AXI reset fix, the register file check derates and
-the shifted models, is not a release: its sign-off misses hold at FF by 4.5 ps
-on one endpoint (``runs/twelfth_full_pass.rst``).
+These figures are those of release 1.2: the views were written by ``make
+signoff`` from the routed database of the thirteenth full pass (commit
+8d1efb3), and the figures come from the sign-off run on that database, which
+gives SIGNOFF PASS. The block is not signed off, because the layout report
+still misses the clock trunk rule. Misses stand in ``signoff/pending`` with
+their figures.
 
 .. list-table::
    :header-rows: 1
@@ -377,33 +375,33 @@ on one endpoint (``runs/twelfth_full_pass.rst``).
    * - block outline (um)
      - die 215.136 x 136.080, core 210.816 x 131.760 (frozen)
    * - cells in the routed design
-     - 100,103, of which 11.2% SLVT
+     - 101,642, of which 11.1% SLVT
    * - setup WNS and TNS, ``func`` at SS, extracted parasitics
-     - +4.4 ps, 0
+     - +0.7 ps, 0
    * - hold WNS, ``func`` and ``shift`` at FF
-     - +3.3 ps
+     - +1.5 ps
    * - setup WNS, ``shift`` at SS
-     - +4,737.6 ps
+     - +4,702.0 ps
    * - mean ``clk`` arrival at the port registers, SS, TT and FF
-     - 352.9 ps, 263.9 ps, 214.4 ps (``aclk`` 360.3, 258.9, 199.6 ps)
+     - 361.8 ps, 271.0 ps, 220.4 ps (``aclk`` 379.8, 273.5, 211.4 ps)
    * - scan flops and chain lengths
      - 10,512 flops, 16 chains of 657, one lockup latch
    * - reserved tracks (M6, M7)
      - no shape on any of 532 M6 and 841 M7 reserved tracks in the routed
        design, and the abstract keeps them open
    * - clock trunk on M6 and M7
-     - 73.4% of 12,681.1 um of trunk wire (rule: all of it, not met)
+     - 72.1% of 12,143.4 um of trunk wire (rule: all of it, not met)
    * - power of the workload at TT (gate-level activity)
-     - 51.96 mW, of which 13.8 mW is counted at the register files, 9.2 mW
-       clock, 2.0 mW leakage
+     - 52.15 mW, of which 9.0 mW clock and 2.1 mW leakage
    * - static IR drop, ``VDD`` and ``VSS`` (grid on M8 and M9)
-     - 2.01% and 1.36%
-   * - timing models against the block (5 ps), SS and FF
-     - input setup and hold agree exactly at both; clock-to-output max and
-       min, the latter from the min models, within 2.8 ps at SS and 2.3 ps at
-       FF on all 656 outputs
+     - 1.81% and 1.39%
+   * - timing models against the block with its derates (5 ps), SS and FF
+     - input setup and hold and clock-to-output max and min, the latter from
+       the min models, agree exactly at both corners on all 625 inputs and
+       656 outputs; with the chip's 5% OCV on the models no figure is
+       optimistic
    * - DRC, LVS and antenna
-     - DRC passes on the deck's windows; LVS and the routing check pass
-       (``runs/tenth_full_pass.rst``); the kit has no antenna rules
+     - DRC passes on the deck's rules; LVS and the routing check pass
+       (``runs/thirteenth_full_pass.rst``); the kit has no antenna rules
    * - sign-off verdict
      - SIGNOFF PASS, 28 checks passed

@@ -746,7 +746,19 @@ second column.
      - 0 router markers; DRC deck 0 violations on its windows; LVS passes; SIGNOFF OPEN (slack, hold at FF on one endpoint)
      - -
      - twelfth_full_pass.rst
+   * - thirteenth-full-pass (release 1.2)
+     - clean clone of 8d1efb3, ``make signoff NUM_CORES=14 RECORD=1`` in one piece
+     - sign-off and own checks
+     - 12
+     - 87,901 after synthesis, 101,642 routed
+     - +0.7 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0 router markers; DRC deck 0 violations; LVS passes; SIGNOFF PASS
+     - -
+     - thirteenth_full_pass.rst
 
 ``signoff.csv`` is written by ``signoff run signoff/capua_iq.toml --record``
-and holds the main figures of the last full sign-off run, here the twelfth full
-pass, against which the command's ``record`` check compares later runs.
+and holds the main figures of the last full sign-off run, here the thirteenth
+full pass, against which the command's ``record`` check compares later runs.

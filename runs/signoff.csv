@@ -8,10 +8,10 @@ capua_iq,core_area_um2,27777.1
 capua_iq,die_area_um2,29275.7
 capua_iq,excepted_endpoints,0
 capua_iq,exceptions,2
-capua_iq,hold_slack_ns,-0.004493
+capua_iq,hold_slack_ns,0.001529
 capua_iq,period_ns,1.176
-capua_iq,power_mw,52.1255
-capua_iq,setup_slack_ns,0.002662
+capua_iq,power_mw,52.1466
+capua_iq,setup_slack_ns,0.000728
 capua_iq,synth_cells,92645
 capua_iq,timed_endpoints,46422
 capua_iq,wire_length_um,922780

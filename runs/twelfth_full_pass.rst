@@ -2,7 +2,7 @@ Twelfth full pass
 =================
 
 The twelfth pass is ``make signoff NUM_CORES=14 RECORD=1`` in one piece in a
-clean clone of 33a6d9a, from 21:19 to about 02:25. The clone was fast-forwarded
+clean clone of 33a6d9a, from 21:19 to 01:04. The clone was fast-forwarded
 to a2ad20c at 21:46, during placement. a2ad20c adds the register files' hold
 check at SS in ``sdc/capua_iq_corner.sdc``, which the flow does not read, and
 changes the sign-off configuration, the view scripts and documents, so no

@@ -13,40 +13,28 @@ sit behind an AXI4-Lite slave on a clock of half the core frequency.
 
 ![Layout](runs/layout.png)
 
-The picture is the final layout of release 1.1: predictor register files
+The picture is the final layout of release 1.2: predictor register files
 along the north edge, payload register files along the south edge.
 
-Release 1.1 is the tenth full pass (`runs/tenth_full_pass.rst`): `make
-signoff NUM_CORES=11 RECORD=1` in one piece in a clean clone of 16326fd,
-fast-forwarded to 172f8d3 during global routing; the commits in between change
-only the ECO, the view scripts and documents. Its hand-off views are those that
-this run wrote into `build/views/`. The sign-off command gives **SIGNOFF
-PASS** (28 checks passed). Setup passes at every corner (+4.4 ps at SS on the
-load cancel, TNS 0), and hold at every corner in both modes (+3.3 ps at FF).
-Every database of the pass has the SHA-1 of the ninth pass's
-(`runs/ninth_full_pass.rst`), which brought the port budgets read on the wires
-they are timed on (C-24), resistance-aware global routing of the most critical
-tenth of the nets (C-25) and hold swaps in the ECO (C-26). Release 1.0 was the
-seventh full pass (`runs/seventh_full_pass.rst`).
-
-The twelfth full pass (`runs/twelfth_full_pass.rst`, a clean clone of
-33a6d9a fast-forwarded to a2ad20c during placement, run in one piece with
-`make signoff NUM_CORES=14 RECORD=1`) carries the AXI valids that fall at the
-first `aresetn` sample, the register file check derates (setup at each
-corner, hold at SS in `sdc/capua_iq_corner.sdc`), timing models shifted by the
-block's own derates, the clock pair report, the flow's port budgets counted at
-SS from the register that sign-off takes, and leaf clock buffer hold swaps in
-the ECO (review cases R-1 to R-5 and C-27). It is not a release: sign-off
-gives SIGNOFF OPEN, with setup met at every corner (+2.7 ps at SS, TNS 0) and
-hold at FF missed by 4.5 ps on one scan input (`signoff/pending`). Every other
-sign-off check passes, and of the own checks only the layout report fails, on
-the trunk rule. Its hand-off constraints are one file per mode and corner.
-No ECO or metal-change script outside the flow is kept in the tree.
-
-The table below stays that of release 1.1.
+Release 1.2 is the thirteenth full pass (`runs/thirteenth_full_pass.rst`):
+`make signoff NUM_CORES=14 RECORD=1` in one piece in a clean clone of
+8d1efb3. Its hand-off views are those that this run wrote into
+`build/views/`. The sign-off command gives **SIGNOFF PASS** (28 checks
+passed). Setup passes at every corner (+0.7 ps at SS, TNS 0), and hold at
+every corner in both modes (+1.5 ps at FF). Against release 1.1 it carries the
+AXI valids that fall at the first `aresetn` sample, the register file check
+derates (setup at each corner, hold at SS in `sdc/capua_iq_corner.sdc`),
+timing models shifted by the block's own derates with the views check against
+the derated block, the clock pair report with the `clk` to `aclk` skew that
+the block tolerates, the flow's port budgets counted at SS from the register
+that sign-off takes, and ECO hold swaps that walk up the capture clock path
+(review cases R-1 to R-5 and C-27). The hand-off constraints are one file per
+mode and corner. No ECO or metal-change script outside the flow is kept in the
+tree. Release 1.1 was the tenth full pass (`runs/tenth_full_pass.rst`) and
+release 1.0 the seventh (`runs/seventh_full_pass.rst`).
 
 The design is **not signed off**: of the own checks, the layout report misses
-the clock trunk rule. 73.4% of the trunk wire is on M6 and M7 (3.6% on the
+the clock trunk rule. 72.1% of the trunk wire is on M6 and M7 (3.6% on the
 eighth pass), against a rule of all of it, and the row stays in
 `signoff/pending` after three attempts. The other own checks pass, the timing
 views with a min model per corner. The RTL is frozen (section Open points of
@@ -60,14 +48,14 @@ run across a hierarchy is needed.
 
 ## Targets and results
 
-All figures are from the tenth full pass: `make signoff NUM_CORES=11
+All figures are from the thirteenth full pass: `make signoff NUM_CORES=14
 RECORD=1` in the clone, the sign-off command (`signoff run
 signoff/capua_iq.toml --record`, build/signoff/capua_iq) and the own checks of
 `scripts/signoff.sh`, except where a row names another run.
 
 | target (specification) | limit | result | run, commit |
 | --- | --- | --- | --- |
-| dispatches per cycle, sustained | at least 6 | 6.0 | tenth-full-pass, 172f8d3 |
+| dispatches per cycle, sustained | at least 6 | 6.0 | thirteenth-full-pass, 8d1efb3 |
 | confirmed issues per cycle, burst | at least 8 | 8.0 | same |
 | gap between dependent single-cycle issues | at most 1 cycle | 1 | same |
 | dispatch to issue, ready sources | at most 6 edges | 6 | same |
@@ -77,27 +65,28 @@ signoff/capua_iq.toml --record`, build/signoff/capua_iq) and the own checks of
 | counter read across a carry (review case DR-10) | high word as at the low-word read | proved on `iq_csr` (abc pdr and k-induction), fails on a copy without the latch | same, `formal.sh` |
 | issue rate at `ENTRIES` 12 and 24 (review case DR-9) | 6 and 8 per cycle | 6.0 and 8.0 at both sizes | same, `entries_sim.sh` |
 | four-state reset simulation | no unknown control output | passes | same, `xcheck_sim.sh` |
-| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS +4.4 ps, TNS 0 (extracted), worst `lsu_cancel[1]` into `gen_queue[2].queue.view[345]`; outputs +57.6 ps | same, sign-off run |
-| setup at TT and FF | no violation | +84.5 ps at TT, +124.6 ps at FF | same |
-| hold, 8 ps uncertainty | no violation | +3.3 ps at FF, +9.3 ps at TT, +17.5 ps at SS, both modes | same |
-| port register skew | 5% of the period (58.8 ps) | 45.2 ps at SS, 32.6 ps at TT, 25.3 ps at FF, none of 2,338 registers over | same |
-| clock pin slew | 60 ps | 33.9 ps at TT, none of 10,513 pins over | same |
-| slew and capacitance | Liberty limits | none over at any corner (worst 308.3 ps at SS, 19.8 fF at FF); every port buffered | same |
-| AXI clock `aclk` | 2352 ps, synchronous | port skew 2.9 ps at SS; skew 13.1 ps, insertion 382.7 to 395.7 ps at SS | same, `check_layout.tcl` and sign-off run |
+| core clock `clk`, setup at SS | 1176 ps, 5% OCV, 35 ps uncertainty | WNS +0.7 ps, TNS 0 (extracted), worst `issue.load_valid[1]` into `gen_queue[5].queue.view[346]`; outputs +66.9 ps | same, sign-off run |
+| setup at TT and FF | no violation | +90.1 ps at TT, +128.7 ps at FF | same |
+| hold, 8 ps uncertainty | no violation | +1.5 ps at FF, +9.3 ps at TT, +16.2 ps at SS, both modes | same |
+| port register skew | 5% of the period (58.8 ps) | 45.8 ps at SS, 35.4 ps at TT, 29.4 ps at FF, none of 2,344 registers over | same |
+| clock pin slew | 60 ps | 35.7 ps at TT, none of 10,513 pins over | same |
+| slew and capacitance | Liberty limits | none over at any corner (worst 300.4 ps at FF, 19.2 fF at FF); every port buffered | same |
+| AXI clock `aclk` | 2352 ps, synchronous | port skew 4.2 ps at SS; skew 9.6 ps, insertion 401.4 to 411.0 ps at SS | same, `check_layout.tcl` and sign-off run |
+| skew between `clk` and `aclk` at the pins (integration notes, section Clocks) | stated for both signs at SS and FF | `aclk` later by up to 76.0 ps and earlier by up to 89.9 ps at SS, 50.1 ps and 15.2 ps at FF | same, `make clock-pair` |
 | scan | 16 chains balanced within one flop | 16 chains of 657, 10,512 flops, one lockup latch; shift simulation passes on the final netlist | same, `scan_shift_sim.sh` |
-| cells | about 50,000 placed | planned 85,470 after flat synthesis at `ENTRIES` = 12, the smallest legal size (Capua-IQ specification, section Sizes); 87,685 after the flow's synthesis, 98,496 after the tree (745 scan input and 2,140 hold buffers there), 100,103 placed and routed (702 hold, 205 useful skew and 640 pin hold buffers on the global routes) | same |
-| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um, 1.60:1, 59.3% with taps, macros, fill and decap (own bar 61%); die 29,275.7 um2 against the locked 29,276 | same, `check_layout.tcl` |
-| SLVT share | at most 28% of cells | 11.2% (674 setup and 2 hold swaps in the ECO) | same |
+| cells | about 50,000 placed | planned 85,470 after flat synthesis at `ENTRIES` = 12, the smallest legal size (Capua-IQ specification, section Sizes); 87,901 after the flow's synthesis, 101,642 placed and routed (2,998 hold buffers in the tree stage) | same |
+| outline | 1.6:1, 46% starting utilisation, fixed at RTL freeze | core 210.816 x 131.760 um, 1.60:1, 59.7% with taps, macros, fill and decap (own bar 61%); die 29,275.7 um2 against the locked 29,276 | same, `check_layout.tcl` |
+| SLVT share | at most 28% of cells | 11.1% (831 setup and 10 hold swaps in the ECO) | same |
 | routing | no overflow before detailed routing, no marker after | global route 0 overflow; 0 router markers after the stubborn-tile pass; routing check: 0 opens, 0 shorts, 0 rule violations | same |
-| DRC and LVS | no class of error beyond a stock block's | DRC passes on 62 of 308 windows (0 violations, only markers of rules that stock blocks break too); LVS passes (0 shorts, 0 opens, the GDS holds every database shape) | same, sign-off run |
+| DRC and LVS | no class of error beyond a stock block's | DRC passes (258 rules of the deck, 0 violations, only markers of rules that stock blocks break too); LVS passes (0 shorts, 0 of 103,042 nets open, the GDS holds every database shape) | same, sign-off run |
 | equivalence, RTL and netlists | equivalent | pass (10,512 registers, 642 outputs, 1,724 macro inputs) | same |
-| static IR drop | 3% per rail | 1.36% on VSS, 2.01% on VDD at 51.96 mW (grid on M8 and M9; 1.2 and 0.6 mW per macro as the requirements assume) | same |
-| layout rules: padding | no violation | 0 of 71,205 neighbour pairs too close | same, `check_layout.tcl` |
+| static IR drop | 3% per rail | 1.39% on VSS, 1.81% on VDD at 52.15 mW (grid on M8 and M9; 1.2 and 0.6 mW per macro as the requirements assume) | same |
+| layout rules: padding | no violation | 0 of 71,963 neighbour pairs too close | same, `check_layout.tcl` |
 | layout rules: every fourth M6 and M7 track free | no violation | 0 shapes on 532 M6 and 841 M7 reserved tracks; the LEF abstract keeps all open | same |
-| layout rules: clock trunk on M6 and M7 | no violation | 73.4% of 12,681.1 um of trunk wire on M6 and M7; 542.6 um beyond pin access elsewhere, on 136 of 721 trunk nets | same |
+| layout rules: clock trunk on M6 and M7 | no violation | 72.1% of 12,143.4 um of trunk wire on M6 and M7; 485.3 um beyond pin access elsewhere, on 125 of 696 trunk nets | same |
 | power on M8 and M9 only | no supply strap on M3 to M7 | 0 supply shapes on M3 to M7 besides via stack pads and jogs | same |
-| skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` at SS: skew 78.7 ps, insertion 347.8 to 426.5 ps; at FF 48.6 ps and up to 248.1 ps | same |
-| timing views read back (own check, 5 ps) | | inputs exact on 625 at SS and FF; clock-to-output max and min within 2.8 ps at SS and 2.3 ps at FF on all 656 outputs, the earliest arrivals read from the min models (off by up to 33.8 ps with the single model on the eighth pass) | same, `make views-check` |
+| skew and insertion delay (own bars 117.6 ps and 470.4 ps) | | `clk` at SS: skew 109.5 ps, insertion 328.0 to 437.5 ps; at FF 70.2 ps and up to 258.2 ps | same |
+| timing views read back (own check, 5 ps) | | without derates, inputs and clock-to-output max and min exact on 625 inputs and 656 outputs at SS and FF, the earliest arrivals read from the min models; with the chip's 5% OCV on the models, no figure optimistic | same, `make views-check` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | same, sign-off run |
 
 ## Open items
@@ -108,21 +97,21 @@ signoff/capua_iq.toml --record`, build/signoff/capua_iq) and the own checks of
   second fell to -1,020 ps of setup, and the third read -1,181.6 ps before
   repair against -197.3 ps with the clock on M4 to M7, because the trunk
   detours around the predictor columns, where M6 is the only east-west layer.
-  Resistance-aware global routing (C-25) now takes 73.4% of the trunk wire to
-  M6 and M7 (3.6% on the eighth pass) without forcing it. Beyond pin access,
-  542.6 um on 136 nets runs on M2 to M5, and the nets with the most shapes
-  there are the roots of `clk` and of the dispatch slot clock gates.
-- Hold at FF holds by 3.3 ps, set by the read address of predictor copy 3,
-  a register file timed through the derate of its typical view. The ECO meets
-  it by a swap of the register file's own clock buffer to SLVT (C-26), which
-  the IR report now shows as the worst drop point (2.01% on VDD at
-  `regfile_clock_buffer_10`). In trial `lf` (`runs/seventh_full_pass.rst`)
-  setup into predictor copy 3 fell from +7.8 to -42.1 ps at global routing,
-  for a cause not found.
+  Resistance-aware global routing (C-25) takes 72.1% of the trunk wire to M6
+  and M7 on release 1.2 (73.4% at best, on the ninth pass, and 3.6% on the
+  eighth) without forcing it. Beyond pin access, 485.3 um on 125 nets runs on
+  M2 to M5, and the nets with the most shapes there are the roots of `clk` and
+  of the dispatch slot clock gates.
+- The margins are thin. Setup at SS holds by 0.7 ps (a load valid into a
+  queue's view), after the ECO's last hold swap took 2.0 ps from it, and hold
+  at FF by 1.5 ps, on the scan input of `issue.disp_credit[6]` that the ECO
+  meets by swapping its leaf buffer and four buffers above it to SLVT (C-27).
+  The register file clock buffers swapped to SLVT for hold (C-26) are the worst
+  drop points of the IR report (1.81% on VDD at `regfile_clock_buffer_10`).
 - The design is about 100,000 cells at the smallest legal `ENTRIES` (12),
   above the 50,000 of the requirements; synthesis alone gives 85,470 at the
-  freeze and 87,685 now (Capua-IQ specification, section Sizes). Utilisation
-  is 59.3% against the own bar of 61%.
+  freeze and 87,901 now (Capua-IQ specification, section Sizes). Utilisation
+  is 59.7% against the own bar of 61%.
 - One control mutant survives: the reset of the bus history valid bits. No
   port shows it at the minimum reset length, because every bus source is
   cleared at the first reset edge and the history is empty from the fourth
