@@ -39,7 +39,7 @@ eighth pass), against a rule of all of it, and the row stays in
 `signoff/pending` after three attempts. The other own checks pass, the timing
 views with a min model per corner. The RTL is frozen (section Open points of
 the specification), with changes since only for a reported miss (review cases
-C-1 to C-4, C-17 and C-18), and the outline is frozen with it: a core of
+C-1 to C-4, C-17, C-18 and R-1), and the outline is frozen with it: a core of
 210.816 x 131.760 um in a die of 215.136 x 136.080 um.
 
 Capua-IQ is one flat level with no hardened block inside it, so the flat
